@@ -1,0 +1,399 @@
+.. ==========================================================================
+.. spec.rst -- ERLCORR design specification
+.. ==========================================================================
+
+===================================
+ERLCORR design specification
+===================================
+
+1 Design
+========
+
+ERLCORR is the digital correlator of an L-band synthetic-aperture
+radiometer with 12 receivers. It captures 2-bit I and Q samples of every
+receiver, forms the 66 complex cross products and 12 total powers of each
+sample, accumulates them by calibration phase, solves once per frame for
+the complex gain of each receiver, corrects the sky visibilities and sends
+the frame on a 4-bit source-synchronous port. It drives the Walsh
+phase-switch sync and the noise-injection controls of the receivers, and
+is configured over SPI. Everything seen at the pins is specified in the
+interface specification, which this document does not repeat.
+
+The chip is one flat level, ``erlcorr``, in IHP SG13G2 with the kit's
+standard cells, SRAMs and I/O cells. It contains the 64-pad ring, the
+core logic and 10 SRAMs.
+
+1.1 Units
+---------
+
+The units and their order in the data flow are given in the following
+table.
+
+====================  ====================================  ==============  ============================================
+Unit                  Modules                               Clock           Function
+====================  ====================================  ==============  ============================================
+Input capture         ``rx_capture``                        rx_clk, clk     DDR capture, sample FIFO, Walsh removal
+Sequencer             ``cal_sequencer``                     clk             slots, Walsh, pattern, dumps, frames, controls
+Correlator array      ``corr_array``, ``corr_cell``,        clk             cross products, powers, pre-accumulation,
+                      ``power_lane``                                        dump shadows
+Long accumulator      ``long_acc``                          clk             drain of each dump into the bins
+Gain solver           ``gain_solver``                       clk             gain estimate, correction, frame assembly
+Output port           ``out_port``                          clk             frame buffer and nibble output
+Host interface        ``spi_slave``, ``reg_file``           spi_sclk, clk   SPI, registers, memory window, interrupt
+Chip top              ``erlcorr``                           all             pads, reset synchronizers, test multiplexers
+====================  ====================================  ==============  ============================================
+
+Kit cells are used only behind wrappers: ``sram_2p_256x32``,
+``sram_1p_256x32``, ``clock_gate`` (``sg13g2_slgcp_1``), ``pad_in``,
+``pad_out`` and ``pad_supply``. ``sync_2ff`` and ``reset_sync`` hold the
+synchronizer flip-flops. Constants and shared types are in
+``erlcorr_pkg``.
+
+1.2 Core timeline
+-----------------
+
+The core clock is three times the sample rate. A free-running slot
+counter in the sequencer divides it into slots of three cycles (cycles
+0, 1 and 2), and every unit of the clk domain works on this grid. The
+counter is cleared only by ``rst_n``. Slot-wide signals change only at
+the end of cycle 2 and are stable through cycles 0 to 2 of their slot.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The clocks are given in the following table. No other clock is created.
+
+=============  ==============  ===========  ============================================
+SDC clock      Source          Period       Relation
+=============  ==============  ===========  ============================================
+``clk``        pad clk         7.5 ns       core clock
+``rx_clk``     pad rx_clk      22.5 ns      asynchronous, frequency locked to clk / 3
+``spi_sclk``   pad spi_sclk    100 ns       asynchronous
+``out_clk``    port out_clk    30 ns        generated, clk / 4, forwarded
+=============  ==============  ===========  ============================================
+
+The output port's boundary registers are clocked by ``clk`` and load
+only in the cycle that follows the rising edge of ``out_clk``, so their
+paths to the pins carry a multicycle path of 3 core cycles for setup,
+which a testbench assertion covers.
+
+The crossings are the sample FIFO (Gray pointers through ``sync_2ff``,
+with the write side's overflow flag carried inside the next word), the
+SPI request toggles and holding registers, the read-data holding register
+back to the SPI side, the chip select seen by the clk domain, and the
+reset releases. Each is bounded by ``set_max_delay -ignore_clock_latency``
+of 7.5 ns with ``set_false_path -hold``.
+
+2.2 Resets
+----------
+
+The resets and what each clears are given in the following table. The
+minimum length covers four periods of the slowest clock that the reset
+clears, the two synchronizer stages and the pipeline that it empties.
+
+==============  ===================================  ================================  ============
+Reset           Clears                               Release                           Minimum
+==============  ===================================  ================================  ============
+``rst_n``       everything                           ``reset_sync`` in clk and rx_clk;  400 ns
+                                                     asynchronous in spi_sclk
+``CTRL.SRST``   clk datapath and rx_clk domain;      at a slot boundary; ``reset_sync``  6 slots
+                keeps registers, counters, SRAMs     in rx_clk                         (135 ns)
+``spi_cs_n``    SPI bit count and shift register     asynchronous                      100 ns
+==============  ===================================  ================================  ============
+
+- ``rst_n`` asserts asynchronously everywhere. In the SPI domain it also
+  clears the request toggles and holding registers. The clk domain ignores
+  SPI requests after the release of ``rst_n`` until it has seen
+  ``spi_cs_n`` high, so a transaction that began in reset has no effect.
+- ``CTRL.SRST`` is a pulse of 18 cycles from the register file. It starts
+  in cycle 0 of a slot, so the control outputs fall at a slot boundary and
+  change at most once per sample. The slot counter and the ``out_clk``
+  divider keep running. The output port takes it at its next nibble
+  boundary. The rx_clk domain receives it through ``reset_sync``.
+- ``spi_cs_n`` high clears only the SPI bit count and shift register.
+  Request toggles toggle on the 40th rising edge of a write and the 8th of
+  a read.
+
+Registers that drive SRAM inputs have a synchronous reset only, so that
+``rst_n`` cannot move an address or enable inside the setup window of a
+write. While ``test_mode`` is 1 every reset, the ``spi_cs_n`` clear
+included, follows ``rst_n`` directly.
+
+No port accepts a transfer while the logic behind it is in reset: samples
+are dropped and not counted, an SPI write is ignored and an SPI read
+returns 0, ``out_frame`` is low and the control outputs are low.
+
+3 Units
+=======
+
+3.1 Input capture
+-----------------
+
+Falling-edge flip-flops capture the 24 sign bits and rising-edge
+flip-flops the 24 magnitude bits. On each rising edge the 48-bit word of
+the previous period is written into an 8-word FIFO of flip-flops with
+Gray pointers. A write that finds the FIFO full drops the word and sets
+the overflow flag carried in the next word written.
+
+The read side pops one word per slot. It starts after reset and after a
+slip when the synchronized fill reaches four, and a slip occurs when a
+slot finds the FIFO empty or a popped word carries the overflow flag. On
+an overflow the reader discards one word per cycle until the fill is four.
+Each slot without a sample sends a zero sample to the array (``sample_valid``
+= 0) and raises ``refill`` for one cycle.
+
+The Walsh sign of each receiver is removed by inverting both sign bits
+when ``walsh_flip[k]`` is set. The sequencer presents ``walsh_flip`` for
+the sample of slot n during slot n - 1.
+
+The sample word holds receiver k in bits [4k+3:4k] as {I sign, I
+magnitude, Q sign, Q magnitude}.
+
+3.2 Sequencer
+-------------
+
+The sequencer holds the slot counter, the Walsh counter and its delay
+line of 16 slots, the dump and frame counters, the pattern index and the
+per-phase dump counts. It copies the settings at every frame boundary
+(interface specification, section 3.2). It marks the first slot of each
+dump to the array and gives the attributes of each finished dump to the
+long accumulator. At the last dump of a frame it latches the frame's
+header fields (``frame_info_t``).
+
+Every control output is a register that changes only at a slot boundary
+(``ctl_sync``) or a dump boundary (``ctl_noise_on``, ``ctl_noise_high``,
+``ctl_load``).
+
+3.3 Correlator array
+--------------------
+
+The array has ``NCELL`` = 22 correlator cells and 12 power lanes. In
+cycle c of a slot, cell m forms the product x_i conj(x_j) of baseline
+b = 3m + c, whose pair (i, j) comes from the constant baseline table,
+and adds it into pre-accumulator c of that cell:
+
+- real part I_i I_j + Q_i Q_j, imaginary part Q_i I_j - I_i Q_j, each in
+  [-18, 18];
+- a visibility pre-accumulator is 14 bits signed (256 x 18 = 4,608);
+- a power lane adds I_k^2 + Q_k^2 (2, 10 or 18) into a 13-bit unsigned
+  pre-accumulator once per slot.
+
+A refill slot adds zero. In the first slot of a dump every
+pre-accumulator is copied into a clock-gated shadow register and
+restarts from the new product, so the array never stops. The 144 shadow
+words are read through a registered multiplexer tree with two pipeline
+stages, in the word order of section 3.4.
+
+3.4 Long accumulator
+--------------------
+
+Eight two-port banks hold the bins, bank 4h + p for half h and phase p.
+A bin is 144 words: word b (0 to 65) is the real part of baseline b, word
+66 + b its imaginary part and word 132 + k the power of receiver k.
+
+A drain starts 4 cycles after the dump ends and issues one word per
+cycle. It reads the bin through port A, registers the SRAM output beside
+the macro, adds the shadow word (sign-extended for visibilities,
+zero-extended for powers) and writes the sum through port B four cycles
+after the read. The first accumulated dump of each phase in a frame
+writes the shadow word without the add. A settling dump is not drained. A
+drain takes 148 cycles of the 768 of a dump. When the last dump of a frame
+has been written (drained or not) the halves swap and ``swap`` pulses.
+
+3.5 Gain solver
+---------------
+
+The solver starts at ``swap`` on the half just completed, latches the
+frame's header fields and runs the steps of section 4. It reads the
+banks of its half through the long accumulator, keeps D and the model in
+the table SRAM and the gains in registers, and writes the output frame
+into the frame buffer once the output port is free. A ``swap`` while it
+is busy abandons the solve (overrun). A stop request abandons it too.
+Gains change only when a solve completes.
+
+3.6 Output port
+---------------
+
+The frame buffer holds one frame. The port sends the 172 words, 8
+nibbles each, most significant first, while ``out_frame`` is high. The
+``out_clk`` divider runs from ``rst_n`` and is not touched by the soft
+reset, which stops the port at the next nibble boundary.
+
+3.7 Host interface
+------------------
+
+``spi_slave`` shifts the command and data on ``spi_sclk``. On the 8th
+rising edge of a read it toggles the read request with the address held.
+On the 40th rising edge of a write it toggles the write request with the
+address and data held. The register file synchronizes each toggle with
+``sync_2ff``, performs the access, and for a read loads the read-data
+holding register, which the SPI side takes into its shift register at the
+16th rising edge.
+
+4 Solver arithmetic
+===================
+
+The solver is defined by the integer steps below. All shifts are
+arithmetic, written x >> n = floor(x / 2^n). sat_n(x) limits x to the
+range of an n-bit signed number. A complex number z has parts z.re and
+z.im, and conj(z) = (z.re, -z.im). Complex products are exact:
+(a.re b.re - a.im b.im, a.re b.im + a.im b.re).
+
+4.1 Inputs
+----------
+
+The solver reads the bins of its half. A bin whose count is 0 is read as
+zero. V_H(b), V_L(b) and V_S(b) are the noise-high, noise-low and sky
+visibilities of baseline b (32-bit parts), P_S(k) the sky powers, and N_S,
+N_H, N_L the counts.
+
+4.2 Difference and block exponent
+---------------------------------
+
+For every baseline b and part:
+
+  D(b) = N_L V_H(b) - N_H V_L(b)                 (exact, 49 bits)
+
+The block exponent e is the smallest e >= 0 for which every part of
+D(b) >> e lies in [-32768, 32767]. The table receives
+Dt(b) = D(b) >> e. The solve is skipped (flag SKIP, gains kept, e = 0, the
+table's D words not written) when N_H = 0, N_L = 0 or every part of D is
+zero.
+
+4.3 Iterations
+--------------
+
+The gains g_k are complex with 16-bit parts and 13 fractional bits. They
+start from the last completed solve's gains, or from (8192, 0) after a
+reset. For the pair (i, j), i != j, let b be the baseline of (min, max),
+and
+
+  Dij = Dt(b), Mij = M(b)                when i < j
+  Dij = conj(Dt(b)), Mij = conj(M(b))    when i > j
+
+Iterations n = 1 to 16 each compute, for every receiver i, from the gains
+g of the previous iteration:
+
+  t_j   = (Dij conj(Mij)).re >> 16, (Dij conj(Mij)).im >> 16
+  num_i = sum over j != i of  t_j g_j                        (complex)
+  w_j   = (Mij g_j).re >> 16, (Mij g_j).im >> 16
+  den_i = sum over j != i of  w_j.re^2 + w_j.im^2
+
+num_i and den_i fit the 40-bit accumulator. If den_i < 2^12, receiver i
+keeps its gain (flag KEEP). Otherwise, with s the position of the leading
+one of den_i (so 2^s <= den_i < 2^(s+1)):
+
+  d     = floor(den_i x 2^(15 - s))          (16 bits, 2^15 <= d < 2^16)
+  r     = floor(2^31 / d)                    (the divider; 2^31 / 0 gives 2^17 - 1)
+  gn_i  = sat16((num_i.re x r) >> (s + 6)), sat16((num_i.im x r) >> (s + 6))
+
+On even n the new gain is the mean g_i = (gn_i + g_i) >> 1 per part,
+otherwise g_i = gn_i. All receivers are updated together at the end of
+the iteration. If after an iteration every part of every g_k lies in
+[-63, 63], all gains are reset to (8192, 0) (flag FLOOR).
+
+4.4 Correction
+--------------
+
+With the final gains, for every receiver k:
+
+  q_k = g_k.re^2 + g_k.im^2
+
+If q_k < 2^12, h_k = 0 (flag HZERO). Otherwise, with s, d and r formed
+from q_k as in section 4.3:
+
+  h_k = sat18((g_k.re x r) >> (s - 8)), sat18((-g_k.im x r) >> (s - 8))
+
+h_k is 1/g_k with 11 fractional bits. For every baseline b = (i, j):
+
+  c  = h_i conj(h_j), c' = c.re >> 11, c.im >> 11
+  V' = sat32((V_S(b) c').re >> 11), sat32((V_S(b) c').im >> 11)
+
+4.5 Frame
+---------
+
+The frame words are written as given in the interface specification,
+section 6.2. A skipped solve still produces a frame, corrected with the
+kept gains. The solver cycle count (word 8) runs from ``swap`` to the last
+frame word written.
+
+4.6 Budget
+----------
+
+The budget of one solve is given in the following table, for a datapath
+with one pipelined complex multiplier, a 40-bit complex accumulator and a
+sequential divider of one quotient bit per cycle.
+
+=================================  =========================  ========
+Step                               Work                       Cycles
+=================================  =========================  ========
+difference and exponent            132 words, two passes      about 300
+iterations                         16 x 12 x 11 terms          about 10,000
+reciprocals                        16 x 12 + 12 divisions      about 4,000
+correction and frame               66 baselines, 172 words     about 1,000
+total                                                          about 15,000
+limit                                                          30,000
+=================================  =========================  ========
+
+5 Memories
+==========
+
+The SRAMs are kit macros behind wrappers, listed in the following table.
+Every SRAM output goes straight into a register placed beside its pins,
+because the two-port macro's slow-corner clock-to-output is 5.32 ns. BIST
+inputs are tied off, bit masks tied high and ``A_DLY`` and ``B_DLY`` tied
+to 1.
+
+=========================  =================================  =====  ===============
+Use                        Macro                              Count  Size (um)
+=========================  =================================  =====  ===============
+accumulator banks          RM_IHPSG13_2P_256x32_c2_bm_bist    8      702.83 x 136.97
+model table, solver state  RM_IHPSG13_1P_256x32_c2_bm_bist    1      416.64 x 118.78
+frame buffer               RM_IHPSG13_1P_256x32_c2_bm_bist    1      416.64 x 118.78
+=========================  =================================  =====  ===============
+
+Each word is drained once per dump, so no read meets a pending write to
+its address. The window reaches a bank only while the chip is idle, when
+no drain or solve runs.
+
+6 Pads and floorplan
+====================
+
+6.1 Pad ring
+------------
+
+Each edge has 16 pad sites between two corner cells. The pads are listed
+in the following table in clockwise order: the west edge from south to
+north, the north edge from west to east, the east edge from north to
+south and the south edge from east to west. The pad instance of a signal
+is ``u_pad_<port>`` with bus bits as ``_<bit>`` (``u_pad_rx_data_0``), and
+the supply pads are named as listed.
+
+====  ==============  ==============  =================  ================
+Site  West (S to N)   North (W to E)  East (N to S)      South (E to W)
+====  ==============  ==============  =================  ================
+0     u_pad_vdd_w0    rx_data[10]     rx_data[22]        irq
+1     u_pad_vss_w0    rx_data[11]     rx_data[23]        spi_miso
+2     rx_data[0]      rx_data[12]     u_pad_vdd_e        spi_mosi
+3     rx_data[1]      u_pad_vdd_n     ctl_sync           spi_cs_n
+4     u_pad_vdd_w1    rx_data[13]     ctl_noise_on       spi_sclk
+5     u_pad_vss_w1    rx_data[14]     ctl_noise_high     u_pad_vdd_s0
+6     rx_data[2]      rx_data[15]     ctl_load           u_pad_vss_s0
+7     rx_data[3]      u_pad_iovdd_n   u_pad_iovdd_e      clk
+8     rx_data[4]      u_pad_iovss_n   u_pad_iovss_e      u_pad_vdd_s1
+9     u_pad_iovdd_w   rx_data[16]     out_clk            u_pad_vss_s1
+10    rx_data[5]      rx_data[17]     out_frame          rx_clk
+11    rx_data[6]      rx_data[18]     out_data[3]        u_pad_iovdd_s
+12    u_pad_iovss_w   u_pad_vss_n     out_data[2]        u_pad_iovss_s
+13    rx_data[7]      rx_data[19]     out_data[1]        rst_n
+14    rx_data[8]      rx_data[20]     out_data[0]        test_mode
+15    rx_data[9]      rx_data[21]     u_pad_vss_e        scan_en
+====  ==============  ==============  =================  ================
+
+The supply pads are ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``,
+``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``: 6 VDD, 6 VSS, 4 IOVDD and
+4 IOVSS. The clock pads stand at the middle of the south edge, below the
+spine.
