@@ -1,0 +1,23 @@
+// ============================================================================
+// pad_supply.sv -- core and I/O supply pads
+// ============================================================================
+
+module pad_supply #(
+  parameter string KIND = "vdd"
+);
+
+  if (KIND == "vdd") begin : g_pad
+    (* keep *)
+    sg13g2_IOPadVdd u_cell ();
+  end else if (KIND == "vss") begin : g_pad
+    (* keep *)
+    sg13g2_IOPadVss u_cell ();
+  end else if (KIND == "iovdd") begin : g_pad
+    (* keep *)
+    sg13g2_IOPadIOVdd u_cell ();
+  end else begin : g_pad
+    (* keep *)
+    sg13g2_IOPadIOVss u_cell ();
+  end
+
+endmodule
