@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pad_in (
-  inout  wire  pad,
+  input  wire  pad,
   output logic p2c
 );
 

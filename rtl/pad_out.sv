@@ -4,7 +4,7 @@
 
 module pad_out (
   input  logic c2p,
-  inout  wire  pad
+  output wire  pad
 );
 
   (* keep *)
