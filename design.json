@@ -67,7 +67,10 @@
       "+test=stop",
       "+test=resets",
       "+test=srst_send",
-      "+test=spi"
+      "+test=spi",
+      "+test=floor",
+      "+test=stall",
+      "+test=midway"
     ]
   },
   "spec": "doc/spec.rst",

@@ -216,6 +216,7 @@ module erlcorr_tb;
 
   localparam int GEN_NOISE    = 0;
   localparam int GEN_CONSTANT = 1;
+  localparam int GEN_DESIGN   = 2;
 
   real          rx_phase_ns      = 2.3;
   real          rx_jitter_ns     = 0.0;
@@ -247,6 +248,7 @@ module erlcorr_tb;
     real value_im;
     real threshold;
     if (gen_mode == GEN_CONSTANT) return {NRX{4'b0101}};
+    if (gen_mode == GEN_DESIGN) return designed_sample(phase);
     case (phase)
       PHASE_HIGH: amplitude = gen_high_scale;
       PHASE_LOW:  amplitude = 0.55;
@@ -264,6 +266,24 @@ module erlcorr_tb;
       word[4*k+2] = (value_re > threshold) || (value_re < -threshold);
       word[4*k+1] = value_im < 0.0;
       word[4*k]   = (value_im > threshold) || (value_im < -threshold);
+    end
+    return word;
+  endfunction
+
+  // Sky is +3+3j on every receiver. The noise phases send Hadamard rows of
+  // period 16, so only baseline (0,1) correlates, and only in noise high.
+  function automatic logic [47:0] designed_sample(int phase);
+    logic [47:0] word;
+    int          row;
+    bit          negative;
+    for (int k = 0; k < NRX; k++) begin
+      if (phase == PHASE_SKY) begin
+        word[4*k +: 4] = 4'b0101;
+      end else begin
+        row = (phase == PHASE_HIGH && k == 1) ? 1 : k + 1;
+        negative = ^(4'(row) & 4'(rx_count));
+        word[4*k +: 4] = {negative, 1'b0, negative, 1'b0};
+      end
     end
     return word;
   endfunction
@@ -1040,6 +1060,7 @@ module erlcorr_tb;
     if (spi_busy) wait (spi_sclk == 1'b0);
     #(10.0);
     rst_n = 1'b1;
+    expect_ctl_low = 1;
     #(60.0);
     spi_hold = 0;
   endtask
@@ -1577,6 +1598,20 @@ module erlcorr_tb;
     expect_reg(A_PATTERN, RESET_VALUE[A_PATTERN]);
     calibrate();
 
+    // rst_n just after the frame start, while the sequencer still marks the new frame
+    for (int i = 0; i < 4; i++) begin
+      reg_write(A_CTRL, 1);
+      @(posedge ctl_sync);
+      #(1.0 + 3.5 * real'(i));
+      rst_n = 1'b0;
+      bench_reset_state();
+      #(400.0);
+      release_reset();
+      #(3000.0);
+      expect_reg(A_STATUS, 32'h1);
+      expect_reg(A_CTRL, 0);
+    end
+
     // rst_n released at every phase of the FIFO crossing
     for (int i = 0; i < 9; i++) begin
       @(posedge rx_clk);
@@ -1638,6 +1673,216 @@ module erlcorr_tb;
     for (int c = 0; c < 4; c++)
       if (!covered[c]) fail($sformatf("no soft reset landed in out_clk cycle %0d", c));
     if (frames_cut == 0) fail("no frame was cut by a soft reset");
+  endtask
+
+  // ==========================================================================
+  // Test: gain floor, saturated inverse gains and large visibilities
+  // ==========================================================================
+
+  // First-iteration gains of the designed frame for a model word (m, 0) of baseline (0, 1)
+  function automatic bit designed_floor(frame_settings s, int m, output logic [31:0] gain_word);
+    frame_bins   accum;
+    dump_data    d;
+    frame_result r;
+    solver_state trial;
+    cplx_t       kept;
+    int          p;
+    accum = new();
+    for (int k = 0; k < s.frame_dumps; k++) begin
+      if (s.settling(k)) continue;
+      p = s.phase_of(k);
+      d = new();
+      for (int b = 0; b < NBL; b++) begin
+        d.vis_re[b] = (p == PHASE_SKY) ? 4608 : 0;
+        d.vis_im[b] = 0;
+      end
+      if (p == PHASE_HIGH) d.vis_re[0] = 512;
+      for (int k2 = 0; k2 < NRX; k2++) d.power[k2] = (p == PHASE_SKY) ? 4608 : 512;
+      accum.add(p, d);
+    end
+    kept = solver.model[0];
+    solver.model[0] = cplx(m, 0);
+    erlcorr_model_pkg::iterations = 1;
+    trial = new();
+    r = solver.run(accum, trial, s, 0);
+    erlcorr_model_pkg::iterations = ITERATIONS;
+    solver.model[0] = kept;
+    gain_word = r.words[160];
+    return r.flags[FLAG_FLOOR];
+  endfunction
+
+  task automatic soft_reset();
+    logic [31:0] data;
+    reg_write(A_CTRL, 32'h2);
+    do reg_read(A_CTRL, data); while (data[1]);
+    if (out_frame !== 1'b0) fail("out_frame high after a soft reset");
+    expect_reg(A_STATUS, 32'h01, 32'h01);
+    expect_ctl_low = 1;
+  endtask
+
+  task automatic test_floor();
+    frame_settings s;
+    logic [31:0]   gain_word;
+    logic [31:0]   flags;
+    int            model_value[2];
+    int            low;
+    int            high;
+    int            middle;
+    int            checked;
+
+    chip_reset();
+    load_model_table();
+    calibrate();
+
+    // Model values of baseline (0, 1) that put the first gains at 63 and at 64
+    s = new(SOLVE_FRAME_DUMPS, 32'h0103, PAT_SHSL, shadow[A_WALSH], shadow[A_INDEX0], shadow[A_INDEX1]);
+    low  = 1;
+    high = 32767;
+    if (!designed_floor(s, low, gain_word) || designed_floor(s, high, gain_word))
+      fail("designed frame does not bracket the gain floor");
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      if (designed_floor(s, middle, gain_word)) low = middle;
+      else high = middle;
+    end
+    void'(designed_floor(s, high, gain_word));
+    if (gain_word !== {16'd64, 16'd0})
+      fail($sformatf("designed frame: first gain %h at model value %0d, not 64 just above the floor", gain_word, high));
+    note($sformatf("model value %0d floors the first gains, %0d gives gain 0 = %h", low, high, gain_word));
+    model_value = '{low, high};
+
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_write(A_MEM_ADDR, 32'h0000_0800);
+      reg_write(A_MEM_DATA, {16'(model_value[pass]), 16'h0});
+      solver.set_model(0, {16'(model_value[pass]), 16'h0});
+      checked = frames_checked;
+      gen_mode = GEN_DESIGN;
+      settings(SOLVE_FRAME_DUMPS, 32'h0103, PAT_SHSL);
+      reg_write(A_CTRL, 1);
+      wait_frames(1, 500000.0);
+      reg_write(A_CTRL, 0);
+      wait_idle();
+      gen_mode = GEN_NOISE;
+      if (frames_checked == checked) fail($sformatf("designed frame %0d not checked against the model", pass));
+
+      if (received.exists(0)) begin
+        flags = last_words[0].words[2];
+        note($sformatf("model value %0d: flags %h, gain 0 %h, gain 1 %h, V'(0,1) %0d", model_value[pass], flags,
+                       last_words[0].words[160], last_words[0].words[161], $signed(last_words[0].words[16])));
+        if (pass == 0 && !flags[FLAG_FLOOR]) fail("first gains within 63 did not set FLOOR");
+        if (pass == 1) begin
+          if (flags[FLAG_FLOOR]) fail("first gain at 64 set FLOOR");
+          if (!flags[FLAG_HZERO]) fail("receivers with zero gain did not set HZERO");
+          if ($signed(last_words[0].words[16]) <= 131072)
+            fail($sformatf("V'(0,1) %0d with saturated inverse gains is not beyond 2^17", $signed(last_words[0].words[16])));
+        end
+      end
+
+      // Soft reset brings the gains back to 1
+      if (pass == 0) begin
+        soft_reset();
+        calibrate();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: solve finished while the port sends the previous frame
+  // ==========================================================================
+
+  task automatic test_stall();
+    logic [31:0] data;
+
+    chip_reset();
+    load_model_table();
+    calibrate();
+
+    // Frame 1 is sky only and skipped, and it ends while frame 0 is sent
+    settings(SOLVE_FRAME_DUMPS, 32'h0103, PAT_SHSL);
+    reg_write(A_IRQ_EN, 32'h20);
+    reg_write(A_CTRL, 1);
+    wait_dump(3);
+    reg_write(A_FRAME_DUMPS, 30);
+    reg_write(A_PATTERN, PAT_SKY);
+    wait_frames(2, 700000.0);
+    reg_write(A_CTRL, 0);
+    wait_idle();
+
+    if (received.exists(0) && last_words[0].words[2][FLAG_STALL]) fail("frame 0 has STALL with the port free");
+    if (received.exists(1)) begin
+      if (!last_words[1].words[2][FLAG_SKIP]) fail("sky frame 1 was not skipped");
+      if (!last_words[1].words[2][FLAG_STALL]) fail("frame 1 was ready while frame 0 was sent, but has no STALL");
+    end
+    reg_read(A_STATUS, data);
+    if (!data[ST_STALL]) fail($sformatf("STATUS %h without STALL", data));
+    if (irq !== 1'b1) fail("irq low with STATUS.STALL and its enable set");
+    expect_reg(A_ERRORS, 32'h0001_0000);
+    reg_write(A_STATUS, 32'h20);
+    #(200.0);
+    if (irq !== 1'b0) fail("irq high after STATUS.STALL was cleared");
+    expect_reg(A_STATUS, 32'h0, 32'h20);
+    expect_reg(A_ERRORS, 32'h0001_0000);
+  endtask
+
+  // ==========================================================================
+  // Test: soft resets in a drain and in a solve, stops at the swap
+  // ==========================================================================
+
+  task automatic test_midway();
+    real boundary;
+    int  checked;
+
+    chip_reset();
+    load_model_table();
+    calibrate();
+
+    // Soft reset in the drain of dump 4
+    settings(SOLVE_FRAME_DUMPS, 32'h0103, PAT_SHSL);
+    reg_write(A_CTRL, 1);
+    wait_dump(4);
+    boundary = dump_time[4] + 768.0 * period_ns;
+    #(boundary + 300.0 - 3950.0 - $realtime);
+    soft_reset();
+    calibrate();
+
+    // Soft reset in the solve of frame 0, at two depths
+    for (int pass = 0; pass < 2; pass++) begin
+      settings(SOLVE_FRAME_DUMPS, 32'h0103, PAT_SHSL);
+      reg_write(A_CTRL, 1);
+      wait_frame_start(1);
+      #(pass ? 100300.0 : 60000.0);
+      soft_reset();
+      if (received.size() != 0) fail("a frame was sent from a solve cut by a soft reset");
+      calibrate();
+    end
+
+    // Exact frames after the resets
+    checked = frames_checked;
+    settings(SOLVE_FRAME_DUMPS, 32'h0103, PAT_SHSL);
+    reg_write(A_CTRL, 1);
+    wait_frames(2, 700000.0);
+    reg_write(A_CTRL, 0);
+    wait_idle();
+    if (frames_checked - checked < 2) fail("frames after the soft resets not checked against the model");
+
+    // Stop with the swap of frame 0 pending, then at the swap
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_write(A_CTRL, 1);
+      wait_dump(SOLVE_FRAME_DUMPS - 1);
+      boundary = dump_time[SOLVE_FRAME_DUMPS - 1] + 768.0 * period_ns;
+      #(boundary + (pass ? 1100.0 : 200.0) - 3950.0 - $realtime);
+      reg_write(A_CTRL, 0);
+      wait_idle();
+      if (received.size() != 0) fail($sformatf("a frame was sent after a stop %s the swap", pass ? "at" : "before"));
+    end
+
+    // The kept gains start the next solve
+    checked = frames_checked;
+    reg_write(A_CTRL, 1);
+    wait_frames(1, 500000.0);
+    reg_write(A_CTRL, 0);
+    wait_idle();
+    if (frames_checked == checked) fail("frame after the stops not checked against the model");
   endtask
 
   // ==========================================================================
@@ -1766,6 +2011,9 @@ module erlcorr_tb;
       "stop":      test_stop();
       "resets":    test_resets();
       "srst_send": test_srst_send();
+      "floor":     test_floor();
+      "stall":     test_stall();
+      "midway":    test_midway();
       "spi":       test_spi();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
