@@ -23,47 +23,47 @@ The findings are listed in the following table. Severity S is serious
 =====  ===  ===========================================  ==============================================  =======================
 ID     Sev  Failing case                                 Fix                                             Covered by
 =====  ===  ===========================================  ==============================================  =======================
-R1     S    A 44-dump frame with steps of 3 and one      Pattern restarts every frame. Counts per bin    @R1
+R1     S    A 44-dump frame with steps of 3 and one      Pattern restarts every frame. Counts per bin    test=counts
             settling dump gives 8 high and 6 low dumps,  go in the header. D = N_L V_H - N_H V_L. Solve
             so sky leaks into every gain. A phase with   skipped when N_H or N_L is 0. Empty bins read
             no dump kept an older frame's bin.           as zero. BLANK_DUMPS limited below the step.
-R2     S    Popping when the array is ready made the     Free slot counter, popping at a fill of four,   @R2
+R2     S    Popping when the array is ready made the     Free slot counter, popping at a fill of four,   test=walsh
             Walsh latency follow the rx_clk phase.       one word per slot, flagged and counted slips.
-R3     S    spi_cs_n clearing the request toggles gave   cs_n clears only the bit count and shift        @R3
+R3     S    spi_cs_n clearing the request toggles gave   cs_n clears only the bit count and shift        test=spi, test=resets
             a second toggle and a write of zero.         register. Toggles on edges 40 and 8.
-R4     S    RUN = 0 opened the memory window while the   RUN = 0 is a stop request. The window opens     @R4
+R4     S    RUN = 0 opened the memory window while the   RUN = 0 is a stop request. The window opens     test=stop
             solver and port still used the SRAMs.        on IDLE only. Earlier accesses set WINERR.
-R5     S    Constant receiver levels give D = 0, so      Skip on D = 0. Keep g_i when den_i is below     @R5
+R5     S    Constant receiver levels give D = 0, so      Skip on D = 0. Keep g_i when den_i is below     test=counts, test=floor
             g = 0 becomes a fixed point.                 range. Divider result for 0 defined. Gains
                                                          reset to 1 below a floor.
 R6     S    One -4.5 ns output delay also sets the       -max -4.5 and -min 0 on ctl_* and irq.          func mode timing
             hold bound, about -1.4 ns at fast.
 R7     S    IR drop and current density judged at        Workload holds noise high over the solved       power and ir sign-off
             average power, about 10 mW under the peak.   frame and prints the peak window.
-R8     M    Power words sign-extended, so 4,608 adds     Powers zero-extended.                           @R8
+R8     M    Power words sign-extended, so 4,608 adds     Powers zero-extended.                           test=counts
             as -3,584.
-R9     M    Gains scale with 2^(-e/2), so outputs        Header carries e and the counts. The            @R9
+R9     M    Gains scale with 2^(-e/2), so outputs        Header carries e and the counts. The            test=counts
             jumped when e stepped.                       interface gives each word's scale.
-R10    M    Slip count had no legal crossing.            Overflow flag travels in the next FIFO word.    @R10
-R11    M    Live writes of FRAME_DUMPS and WALSH_INDEX   Settings shadowed at the frame boundary.        @R11
+R10    M    Slip count had no legal crossing.            Overflow flag travels in the next FIFO word.    test=walsh
+R11    M    Live writes of FRAME_DUMPS and WALSH_INDEX   Settings shadowed at the frame boundary.        test=counts, test=stop
             ran a frame to wrap or half-updated.         Overrun abandons the solve and flags it.
 R12    M    spi_cs_n idle high would hold the SPI        In test mode every clear follows rst_n.         scan shift simulation
             scan chain clear in shift.
-R13    M    Soft reset in any cycle could move out_data  Soft reset reaches the port at a nibble         @R13
+R13    M    Soft reset in any cycle could move out_data  Soft reset reaches the port at a nibble         test=srst_send
             inside the receiver's setup window.          boundary. The divider keeps running.
-R14    M    Asynchronous rst_n during an SRAM write      SRAM-driving registers reset synchronously.     @R14
+R14    M    Asynchronous rst_n during an SRAM write      SRAM-driving registers reset synchronously.     test=midway (not in each cycle of a table write)
             could move address or enable.
 R15    M    10 pF is above the output pads' Liberty      Outside pins listed under macro_pin with        electrical sign-off
             limit.                                       their reason.
 R16    M    NCELL barely steers the size.                NCELL = 22. Trial synthesis count recorded.     first synthesis run
-R17    S    After a slip the Walsh alignment can be one  Frames are marked ALIGN from a slip until       @R17
+R17    S    After a slip the Walsh alignment can be one  Frames are marked ALIGN from a slip until       test=walsh
             sample off, yet later frames were valid.     WALSH is written, and REFILL marks every frame
             Refill slots can fall in the next frame.     that has a slot without a sample.
-R18    S    rst_n released during an SPI read made the   The clk side ignores SPI requests after reset   @R18
+R18    S    rst_n released during an SPI read made the   The clk side ignores SPI requests after reset   test=resets
             rest of the read a write to 0x0A.            until it has seen spi_cs_n high.
-R19    M    A skipped solve sent its own counts and e    Header words 6 and 7 carry e, N_H and N_L of    @R19
+R19    M    A skipped solve sent its own counts and e    Header words 6 and 7 carry e, N_H and N_L of    test=counts
             with the previous gains, so the scale of     the solve that produced the gains.
             the corrected data was undefined.
-R20    M    A soft reset one cycle after ctl_sync rose   The soft reset starts in cycle 0 of a slot,     @R20
+R20    M    A soft reset one cycle after ctl_sync rose   The soft reset starts in cycle 0 of a slot,     test=resets, every run
             made a 7.5 ns sync pulse.                    so control outputs change at slot boundaries.
 =====  ===  ===========================================  ==============================================  =======================

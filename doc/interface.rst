@@ -176,34 +176,34 @@ the first rising edge and after the last falling edge of ``spi_sclk``.
 The registers are listed in the following table. Unused bits read 0 and
 are ignored on write. R/W1C bits are cleared by writing 1.
 
-=======  ===============  ======  ===========  ================================================
-Addr     Name             Access  Reset        Fields
-=======  ===============  ======  ===========  ================================================
-0x00     ``ID``           R       0x45524C31   chip identifier
-0x01     ``CTRL``         RW      0x00000000   [0] RUN, [1] SRST
-0x02     ``STATUS``       R/W1C   0x00000001   [0] IDLE (R), [1] SLIP, [2] OVERRUN, [3] SKIP,
-                                               [4] WINERR, [5] STALL, [6] FRAME, [7] ALIGN (R)
-0x03     ``IRQ_EN``       RW      0x00000000   enables of STATUS[6:1]
-0x04     ``FRAME_DUMPS``  RW      0x0000002C   [15:0] dumps per frame
-0x05     ``STEP``         RW      0x00000103   [7:0] DUMPS_PER_STEP, [15:8] BLANK_DUMPS
-0x06     ``PATTERN``      RW      0x84848484   entry n in bits [2n+1:2n]
-0x07     ``WALSH``        RW      0x00000010   [7:0] WALSH_STEP, [11:8] WALSH_DELAY
-0x08     ``WALSH_INDEX0`` RW      0x87654321   receiver k (0 to 7) in bits [4k+3:4k]
-0x09     ``WALSH_INDEX1`` RW      0x0000CBA9   receiver 8 + k (0 to 3) in bits [4k+3:4k]
-0x0A     ``SLIPS``        R       0x00000000   [15:0] slips since reset, saturating
-0x0B     ``ERRORS``       R       0x00000000   [15:0] overruns, [31:16] stalls, saturating
-0x0C     ``FRAMES``       R       0x00000000   frames sent since reset
-0x0D     ``MEM_ADDR``     RW      0x00000000   [7:0] word, [11:8] memory
-0x0E     ``MEM_DATA``     RW      0x00000000   memory window data
-0x0F     ``SOLVER``       R       0x00000000   [15:0] cycles of the last completed solve
-=======  ===============  ======  ===========  ================================================
+=======  =================  ======  ===========  ================================================
+Addr     Name               Access  Reset        Fields
+=======  =================  ======  ===========  ================================================
+0x00     ``ID``             R       0x45524C31   chip identifier
+0x01     ``CTRL``           RW      0x00000000   [0] RUN, [1] SRST
+0x02     ``STATUS``         R/W1C   0x00000001   [0] IDLE (R), [1] SLIP, [2] OVERRUN, [3] SKIP,
+                                                 [4] WINERR, [5] STALL, [6] FRAME, [7] ALIGN (R)
+0x03     ``IRQ_EN``         RW      0x00000000   enables of STATUS[6:1]
+0x04     ``FRAME_DUMPS``    RW      0x0000002C   [15:0] dumps per frame
+0x05     ``STEP``           RW      0x00000103   [7:0] DUMPS_PER_STEP, [15:8] BLANK_DUMPS
+0x06     ``PATTERN``        RW      0x84848484   entry n in bits [2n+1:2n]
+0x07     ``WALSH``          RW      0x00000010   [7:0] WALSH_STEP, [11:8] WALSH_DELAY
+0x08     ``WALSH_INDEX0``   RW      0x87654321   receiver k (0 to 7) in bits [4k+3:4k]
+0x09     ``WALSH_INDEX1``   RW      0x0000CBA9   receiver 8 + k (0 to 3) in bits [4k+3:4k]
+0x0A     ``SLIPS``          R       0x00000000   [15:0] slips since reset, saturating
+0x0B     ``ERRORS``         R       0x00000000   [15:0] overruns, [31:16] stalls, saturating
+0x0C     ``FRAMES``         R       0x00000000   frames sent since reset
+0x0D     ``MEM_ADDR``       RW      0x00000000   [7:0] word, [11:8] memory
+0x0E     ``MEM_DATA``       RW      0x00000000   memory window data
+0x0F     ``SOLVER``         R       0x00000000   [15:0] cycles of the last completed solve
+=======  =================  ======  ===========  ================================================
 
 Reads of other addresses return 0, and writes to them are ignored.
 
 Writing 1 to ``CTRL.SRST`` starts a soft reset, and the bit reads 1 until
 it ends (section 5.2). ``STATUS.ALIGN`` is set by every slip and cleared by
 every write to ``WALSH``. ``STATUS.FRAME`` sets when a frame has been sent.
-``irq`` is high while any bit of STATUS[6:1] AND ``IRQ_EN``[6:1] is set.
+``irq`` is high while any bit of STATUS[6:1] AND IRQ_EN[6:1] is set.
 
 4.3 Memory window
 -----------------

@@ -94,15 +94,15 @@ The resets and what each clears are given in the following table. The
 minimum length covers four periods of the slowest clock that the reset
 clears, the two synchronizer stages and the pipeline that it empties.
 
-==============  ===================================  ================================  ============
-Reset           Clears                               Release                           Minimum
-==============  ===================================  ================================  ============
-``rst_n``       everything                           ``reset_sync`` in clk and rx_clk;  400 ns
+==============  ===================================  ====================================  ============
+Reset           Clears                               Release                               Minimum
+==============  ===================================  ====================================  ============
+``rst_n``       everything                           ``reset_sync`` in clk and rx_clk;     400 ns
                                                      asynchronous in spi_sclk
-``CTRL.SRST``   clk datapath and rx_clk domain;      at a slot boundary; ``reset_sync``  6 slots
-                keeps registers, counters, SRAMs     in rx_clk                         (135 ns)
-``spi_cs_n``    SPI bit count and shift register     asynchronous                      100 ns
-==============  ===================================  ================================  ============
+``CTRL.SRST``   clk datapath and rx_clk domain;      at a slot boundary; ``reset_sync``    6 slots
+                keeps registers, counters, SRAMs     in rx_clk                             (135 ns)
+``spi_cs_n``    SPI bit count and shift register     asynchronous                          100 ns
+==============  ===================================  ====================================  ============
 
 - ``rst_n`` asserts asynchronously everywhere. In the SPI domain it also
   clears the request toggles and holding registers. The clk domain ignores
