@@ -201,6 +201,7 @@ module gain_solver
   logic [39:0]        pending_re;
   logic [39:0]        pending_im;
   logic [5:0]         pending_lead;
+  logic [31:0]        gain_old;
 
   // Table SRAM
   logic        table_en_q;
@@ -290,14 +291,12 @@ module gain_solver
   logic [31:0]        b_head;
   logic [31:0]        b_tail;
   logic [31:0]        gain_read;
-  logic [31:0]        gain_old;
   logic signed [17:0] gain_re;
   logic signed [17:0] gain_im;
 
   assign b_head    = {gain_b[0][33:18], gain_b[0][15:0]};
   assign b_tail    = {gain_b[11][33:18], gain_b[11][15:0]};
   assign gain_read = (iteration[0] || inverse_phase) ? gain_c[0] : b_head;
-  assign gain_old  = (state == S_GAIN && pending_receiver != 4'd11) ? (iteration[0] ? gain_c[11] : b_tail) : gain_read;
   assign gain_re   = signed_part(gain_read[31:16]);
   assign gain_im   = signed_part(gain_read[15:0]);
 
@@ -1057,6 +1056,7 @@ module gain_solver
       pending_re       <= '0;
       pending_im       <= '0;
       pending_lead     <= '0;
+      gain_old         <= '0;
       d_hold           <= '0;
       m_hold           <= '0;
       v_re_hold        <= '0;
@@ -1105,6 +1105,7 @@ module gain_solver
       pending_re       <= '0;
       pending_im       <= '0;
       pending_lead     <= '0;
+      gain_old         <= '0;
       d_hold           <= '0;
       m_hold           <= '0;
       v_re_hold        <= '0;
@@ -1255,8 +1256,11 @@ module gain_solver
             end
           end
 
+          // The old gain is registered while the arrays hold still, which
+          // keeps the receiver decode off the mean adder and floor test.
           S_GAIN: begin
-            count <= count + 9'd1;
+            count    <= count + 9'd1;
+            gain_old <= (pending_receiver != 4'd11) ? (iteration[0] ? gain_c[11] : b_tail) : gain_read;
             if (count == 9'd7) first_hold <= scaled[25:0];
             if (count == 9'd10) begin
               pending <= 1'b0;

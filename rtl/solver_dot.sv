@@ -47,34 +47,36 @@ module solver_dot #(
       x0_q       <= x0;
       y0_q       <= y0;
       x1_q       <= x1;
-      y1_q       <= y1;
+      y1_q       <= subtract ? ~y1 : y1;
       subtract_q <= subtract;
       tag_q      <= tag_in;
     end
   end
 
-  // Products
-  logic signed [35:0]  product0;
-  logic signed [35:0]  product1;
-  logic                subtract_p;
+  // Partial sums
+  // Each y is split into 9-bit halves and both products are summed per half.
+  // For a difference y1 is complemented at the operand register, and adding
+  // x1 once per half restores the exact negative product.
+  logic signed [17:0]  x1_correction;
+  logic signed [28:0]  high_sum;
+  logic signed [28:0]  low_sum;
   logic [TAG_BITS-1:0] tag_p;
+
+  assign x1_correction = subtract_q ? x1_q : 18'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product0   <= '0;
-      product1   <= '0;
-      subtract_p <= 1'b0;
-      tag_p      <= '0;
+      high_sum <= '0;
+      low_sum  <= '0;
+      tag_p    <= '0;
     end else if (clear) begin
-      product0   <= '0;
-      product1   <= '0;
-      subtract_p <= 1'b0;
-      tag_p      <= '0;
+      high_sum <= '0;
+      low_sum  <= '0;
+      tag_p    <= '0;
     end else begin
-      product0   <= x0_q * y0_q;
-      product1   <= x1_q * y1_q;
-      subtract_p <= subtract_q;
-      tag_p      <= tag_q;
+      high_sum <= x0_q * $signed(y0_q[17:9]) + x1_q * $signed(y1_q[17:9]) + 29'(x1_correction);
+      low_sum  <= x0_q * $signed({1'b0, y0_q[8:0]}) + x1_q * $signed({subtract_q, y1_q[8:0]}) + 29'(x1_correction);
+      tag_p    <= tag_q;
     end
   end
 
@@ -87,7 +89,7 @@ module solver_dot #(
       sum <= '0;
       tag <= '0;
     end else begin
-      sum <= subtract_p ? 37'(product0) - 37'(product1) : 37'(product0) + 37'(product1);
+      sum <= (37'(high_sum) <<< 9) + 37'(low_sum);
       tag <= tag_p;
     end
   end
