@@ -20,16 +20,16 @@ The core is sized for 56% utilization of the synthesized standard-cell
 area plus the SRAM area, counted after the synthesis buffers are removed
 and before scan replacement. Its side is rounded up to a multiple of
 30.24 um, the least common multiple of the site width (0.48 um) and the
-row height (3.78 um). The sizes of run r04 are given in the following
+row height (3.78 um). The sizes of run r10 are given in the following
 table.
 
 ============================  ==============  ==================================
 Quantity                      Value           Derivation
 ============================  ==============  ==================================
-standard-cell area            728,375 um2     synthesized netlist, no buffers
+standard-cell area            730,262 um2     synthesized netlist, no buffers
 SRAM area                     869,110 um2     8 x 96,267 + 2 x 49,488
-required core area            2,852,652 um2   (728,375 + 869,110) / 0.56
-core side                     1,693.44 um     56 x 30.24, from 1,688.98
+required core area            2,855,988 um2   (730,262 + 869,110) / 0.56
+core side                     1,693.44 um     56 x 30.24, from 1,689.97
 ring space                    73.3 um         core edge to the pads' inner edge
 die side                      2,480 um        core + 2 x (140 + 180 + 70), to 10 um
 ============================  ==============  ==================================
@@ -95,7 +95,7 @@ only register names carry the module path. The group holds the array's
 registers and every gate whose loads all lie in the group, which takes in
 the adders and leaves shared logic outside. Buffers added by repair join
 the group by the same rule before each legalization. The region is sized
-for 50% density of the group (279,575 um2 in run r04).
+for 50% density of the group (280,343 um2 in run r10).
 
 2 Clocking
 ==========
@@ -194,3 +194,55 @@ Metal1          H          0.44 um      3.78 um    rails
 The SRAM pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` run upright on Metal4,
 ``VDD!`` below ``VDDARRAY!`` at the same x, so the 20 um Metal5 pitch
 crosses both. Signals route on Metal1 to Metal5.
+
+4 Flow
+======
+
+Each stage reads the database of the one before and writes its own. A
+stage is redone when the content of one of its inputs changes. The stages
+are given in the following table.
+
+=====================  ==========================  ==================================================
+Database               Script                      Work
+=====================  ==========================  ==================================================
+``1_synth.v``          ORFS synthesis              flat, ABC area script, pads kept, no pad as buffer
+``2_floorplan.odb``    ``flow/floorplan.tcl``      synthesis buffers out, die, pad ring, SRAMs, rows,
+                                                   array region
+``3_scan.odb``         ``flow/scan.tcl``           scan flip-flops, before the grid
+``4_pdn.odb``          ``flow/pdn.tcl``            ring, straps, rails, SRAM grid
+``5_1_place_global``   ``flow/place.tcl``          tie cells, reset and enable trees, global placement
+``5_2_scan_stitch``    ``flow/stitch.tcl``         eight chains by location
+``5_3_place_detail``   ``flow/detail.tcl``         legalization
+``6_repair.odb``       ``flow/repair.tcl``         electrical and setup repair at the slow corner
+=====================  ==========================  ==================================================
+
+Repair loads the slow and fast corners. Global placement is driven by
+wirelength only, because the timing-driven mode aborts on this design.
+
+5 Placement results
+===================
+
+The results of run r10 after repair, at the slow corner with ideal clocks,
+5% derates and 0.225 ns of setup uncertainty, are given in the following
+table.
+
+=========================  =============
+Figure                     Value
+=========================  =============
+standard cells             49,908
+cell area                  971,776 um2
+utilization                0.642
+scan flip-flops            8,754
+WNS, clk group             -2.698 ns
+WNS, chip-select bound     -34.704 ns
+TNS                        -165.452 ns
+hold, fast corner          -0.159 ns
+=========================  =============
+
+The clk misses lie in the gain solver's scaling and dot product. The
+chip-select bound counts the port's 40 ns SPI input delay, as described in
+section 2.2.
+
+.. figure:: placed.png
+
+   Placed design of run r10.

@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile -- physical flow of the chip, stage by stage
+# ============================================================================
+
+SHELL    := /bin/bash
+THREADS  ?= 8
+BUILD    := build
+STAGES   := $(BUILD)/stages
+STAMPS   := $(BUILD)/stamps
+REPORTS  := $(BUILD)/reports
+ORFS     := $(BUILD)/flow
+RESULTS  := $(ORFS)/results/ihp-sg13g2/erlcorr/base
+SCRATCH  := $(BUILD)/signoff
+
+OPENROAD := PROJECT_ROOT=$(CURDIR) openroad -no_init -exit -threads $(THREADS)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC      := constraints/func.sdc constraints/scan.sdc constraints/crossings.sdc
+VIEWS    := flow/views.tcl
+
+.PHONY: all synth floorplan scan pdn place stitch detail repair signoff-early \
+        check-floorplan check-floorplan-bad ci-flow image clean FORCE
+.DELETE_ON_ERROR:
+
+all: repair
+
+# ----------------------------------------------------------------------------
+# Content stamps: a stage is redone only when the text of an input changes
+# ----------------------------------------------------------------------------
+
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) design.json flow/config.mk)
+$(STAMPS)/floorplan.sum: $(STAGES)/1_synth.v FORCE
+	$(call stamp,$(STAGES)/1_synth.v flow/floorplan.tcl flow/array_group.tcl $(VIEWS))
+$(STAMPS)/scan.sum: $(STAGES)/2_floorplan.odb FORCE
+	$(call stamp,$(STAGES)/2_floorplan.odb flow/scan.tcl $(VIEWS))
+$(STAMPS)/pdn.sum: $(STAGES)/3_scan.odb FORCE
+	$(call stamp,$(STAGES)/3_scan.odb flow/pdn.tcl $(VIEWS))
+$(STAMPS)/place.sum: $(STAGES)/4_pdn.odb FORCE
+	$(call stamp,$(STAGES)/4_pdn.odb flow/place.tcl flow/array_group.tcl $(VIEWS) $(SDC))
+$(STAMPS)/stitch.sum: $(STAGES)/5_1_place_global.odb FORCE
+	$(call stamp,$(STAGES)/5_1_place_global.odb flow/stitch.tcl $(VIEWS) $(SDC))
+$(STAMPS)/detail.sum: $(STAGES)/5_2_scan_stitch.odb FORCE
+	$(call stamp,$(STAGES)/5_2_scan_stitch.odb flow/detail.tcl $(VIEWS))
+$(STAMPS)/repair.sum: $(STAGES)/5_3_place_detail.odb FORCE
+	$(call stamp,$(STAGES)/5_3_place_detail.odb flow/repair.tcl flow/array_group.tcl $(VIEWS) $(SDC))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(STAGES)/1_synth.v
+
+# ORFS writes 1_2_yosys.v; sign-off reads the netlist as 1_synth.v
+$(STAGES)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(STAGES) $(REPORTS)
+	TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ORFS) NUM_CORES=$(THREADS) \
+	  do-yosys-canonicalize do-yosys > $(REPORTS)/1_synth.log 2>&1 \
+	  || { tail -20 $(REPORTS)/1_synth.log; exit 1; }
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	cp $(RESULTS)/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan, power grid, placement, repair
+# ----------------------------------------------------------------------------
+
+floorplan: $(STAGES)/2_floorplan.odb
+scan:      $(STAGES)/3_scan.odb
+pdn:       $(STAGES)/4_pdn.odb
+place:     $(STAGES)/5_1_place_global.odb
+stitch:    $(STAGES)/5_2_scan_stitch.odb
+detail:    $(STAGES)/5_3_place_detail.odb
+repair:    $(STAGES)/6_repair.odb
+
+$(STAGES)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	NETLIST=$(STAGES)/1_synth.v OUT_DB=$@ $(OPENROAD) flow/floorplan.tcl > $(REPORTS)/2_floorplan.log 2>&1 \
+	  || { tail -20 $(REPORTS)/2_floorplan.log; exit 1; }
+
+$(STAGES)/3_scan.odb: $(STAMPS)/scan.sum
+	IN_DB=$(STAGES)/2_floorplan.odb OUT_DB=$@ $(OPENROAD) flow/scan.tcl > $(REPORTS)/3_scan.log 2>&1 \
+	  || { tail -20 $(REPORTS)/3_scan.log; exit 1; }
+
+$(STAGES)/4_pdn.odb: $(STAMPS)/pdn.sum
+	IN_DB=$(STAGES)/3_scan.odb OUT_DB=$@ $(OPENROAD) flow/pdn.tcl > $(REPORTS)/4_pdn.log 2>&1 \
+	  || { tail -20 $(REPORTS)/4_pdn.log; exit 1; }
+
+$(STAGES)/5_1_place_global.odb: $(STAMPS)/place.sum
+	IN_DB=$(STAGES)/4_pdn.odb OUT_DB=$@ $(OPENROAD) flow/place.tcl > $(REPORTS)/5_1_place_global.log 2>&1 \
+	  || { tail -20 $(REPORTS)/5_1_place_global.log; exit 1; }
+
+$(STAGES)/5_2_scan_stitch.odb: $(STAMPS)/stitch.sum
+	IN_DB=$(STAGES)/5_1_place_global.odb OUT_DB=$@ $(OPENROAD) flow/stitch.tcl > $(REPORTS)/5_2_scan_stitch.log 2>&1 \
+	  || { tail -20 $(REPORTS)/5_2_scan_stitch.log; exit 1; }
+
+$(STAGES)/5_3_place_detail.odb: $(STAMPS)/detail.sum
+	IN_DB=$(STAGES)/5_2_scan_stitch.odb OUT_DB=$@ $(OPENROAD) flow/detail.tcl > $(REPORTS)/5_3_place_detail.log 2>&1 \
+	  || { tail -20 $(REPORTS)/5_3_place_detail.log; exit 1; }
+
+$(STAGES)/6_repair.odb: $(STAMPS)/repair.sum
+	IN_DB=$(STAGES)/5_3_place_detail.odb OUT_DB=$@ REPORT_DIR=$(REPORTS)/6_repair \
+	  $(OPENROAD) flow/repair.tcl > $(REPORTS)/6_repair.log 2>&1 \
+	  || { tail -20 $(REPORTS)/6_repair.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF_DB ?= $(STAGES)/6_repair.odb
+
+signoff-early: $(SIGNOFF_DB)
+	signoff run signoff/erlcorr.toml --early $(SIGNOFF_DB) --out $(SCRATCH)/early -j $(THREADS)
+
+check-floorplan: $(SIGNOFF_DB)
+	DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Must fail, on the swapped pads and the turned SRAM, and on nothing else
+check-floorplan-bad: $(SIGNOFF_DB)
+	@mkdir -p $(REPORTS)
+	-DB=$(SIGNOFF_DB) CASE=tests/cases/bad_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(REPORTS)/check_floorplan_bad.log 2>&1
+	grep '^FAIL' $(REPORTS)/check_floorplan_bad.log
+	grep -q '^FAIL pads on the south edge' $(REPORTS)/check_floorplan_bad.log
+	grep -q '^FAIL u_long_acc.u_bank_0.u_mem in bank row 0 is R0' $(REPORTS)/check_floorplan_bad.log
+	grep -q '^check_floorplan: 2 failures' $(REPORTS)/check_floorplan_bad.log
+
+# Synthesis to placement, early sign-off and the floorplan check. The
+# check runs on the legal placement, where the SRAM keep-outs hold.
+ci-flow:
+	$(MAKE) detail
+	$(MAKE) signoff-early check-floorplan check-floorplan-bad SIGNOFF_DB=$(STAGES)/5_3_place_detail.odb
+
+# ----------------------------------------------------------------------------
+# Picture of the placed design
+# ----------------------------------------------------------------------------
+
+image: $(STAGES)/6_repair.odb
+	IN_DB=$< IMAGE=doc/placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+
+clean:
+	rm -rf $(STAGES) $(STAMPS) $(REPORTS) $(ORFS) $(SCRATCH)

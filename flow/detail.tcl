@@ -1,0 +1,14 @@
+# ============================================================================
+# detail.tcl -- legal placement of the standard cells
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/views.tcl
+load_stage $::env(IN_DB)
+
+# No placement padding: the legalizer crashes checking it next to the
+# array region's boundary
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(OUT_DB)

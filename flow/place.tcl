@@ -1,0 +1,40 @@
+# ============================================================================
+# place.tcl -- global placement
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/views.tcl
+load_stage $::env(IN_DB)
+read_constraints
+set_flow_dont_use
+
+# One tie cell per load, near it. The scan chain ends stay as they are,
+# since stitching finds them by name.
+set chain_ends {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_scan_out_tie_* [$inst getName]]} { $inst setDoNotTouch 1; lappend chain_ends $inst }
+}
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+foreach inst $chain_ends { $inst setDoNotTouch 0 }
+
+# Buffer the reset and enable trees first. The repair inside timing-driven
+# placement stops (RSZ-2008) on a net of 8,000 loads.
+set_max_fanout 8 [current_design]
+repair_design -pre_placement
+
+source $::env(PROJECT_ROOT)/flow/array_group.tcl
+update_array_group
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Wirelength-driven only: the rebuffering inside timing-driven placement
+# aborts on this design, so timing is left to the repair stage
+set density 0.60
+global_placement -density $density -pad_left 1 -pad_right 1
+
+# New buffers and tie cells onto the supply nets
+global_connect
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,100 @@
+# ============================================================================
+# repair.tcl -- electrical and setup repair after placement
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/views.tcl
+load_stage $::env(IN_DB)
+read_constraints
+set_flow_dont_use
+estimate_parasitics -placement
+
+# Liberty's fanout limit binds sign-off as well
+set_max_fanout 8 [current_design]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The scan enable tree is built with scan_en free. Held at 0, as in
+# operation, its net is a constant that repair_design leaves alone.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+
+# repair_timing strings dozens of rebuffer cells in a row on some side
+# paths (47 on one path of 0.12 ns each). Every rebuffer driven by another
+# goes, then sizing alone repairs what is left.
+set block [ord::get_db_block]
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+      lappend chained [$inst getName]
+      break
+    }
+  }
+}
+puts "REPAIR chained rebuffers [llength $chained]"
+if {[llength $chained]} { remove_buffers {*}[get_cells $chained] }
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -skip_buffering
+
+# Repair buffers join no group by themselves
+source $::env(PROJECT_ROOT)/flow/array_group.tcl
+update_array_group
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# New buffers and tie cells onto the supply nets
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+
+set metrics [open $reports/metrics.txt w]
+puts $metrics [format "wns_ns       %.3f" [worst_slack -max -corner slow]]
+puts $metrics [format "tns_ns       %.3f" [total_negative_slack -max -corner slow]]
+puts $metrics [format "hold_ns      %.3f" [worst_slack -min -corner fast]]
+puts $metrics [format "cells        %d"   $cells]
+puts $metrics [format "cell_area    %.0f" $cell_area]
+puts $metrics [format "core_area    %.0f" $core_area]
+puts $metrics [format "utilization  %.3f" $utilization]
+close $metrics
+puts [exec cat $reports/metrics.txt]
+
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_design_area > $reports/area.txt
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,12 @@
+run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
+r01,uncommitted,global placement (stopped),,,,,,
+r02,uncommitted,global placement (infeasible),,,,,,
+r03,uncommitted,global placement (stopped),,,,,,
+r04,uncommitted,repair (stopped after legalization),,,,,,
+r05,uncommitted,repair (stopped at report),,,,,,
+r06,uncommitted,repair,-34.952,-395.977,-0.166,,,983009
+r07,uncommitted,repair,-34.959,-95.006,-0.166,,,978292
+r08,uncommitted,repair,-35.042,-37.577,-0.160,,,977733
+r09,uncommitted,repair,-34.704,-165.421,-0.159,,,971747
+r10,uncommitted,repair,-34.704,-165.452,-0.159,,,971776
+r11,uncommitted,repair,-34.704,-165.505,-0.159,,,983167
