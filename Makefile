@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC      := constraints/func.sdc constraints/scan.sdc constraints/crossings.sdc
 VIEWS    := flow/views.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch detail repair signoff-early \
+.PHONY: ci bench mutants coverage all synth floorplan scan pdn place stitch detail repair signoff-early \
         check-floorplan check-floorplan-bad ci-flow image clean FORCE
 .DELETE_ON_ERROR:
 
@@ -134,6 +134,21 @@ check-floorplan-bad: $(SIGNOFF_DB)
 ci-flow:
 	$(MAKE) detail
 	$(MAKE) signoff-early check-floorplan check-floorplan-bad SIGNOFF_DB=$(STAGES)/5_3_place_detail.odb
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Testbench and mutants in sign-off, then the flow to a legal placement
+ci:
+	$(MAKE) bench
+	$(MAKE) ci-flow
+
+bench:
+	signoff run signoff/erlcorr.toml --only lock,design,bench,mutants --out $(SCRATCH)/function -j $(THREADS)
+
+coverage:
+	signoff run signoff/erlcorr.toml --only coverage --out $(SCRATCH)/coverage -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Picture of the placed design

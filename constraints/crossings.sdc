@@ -46,11 +46,6 @@ set_max_delay $crossing_bound -ignore_clock_latency \
   -from [get_cells {u_regs.read_data*}] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_cells {u_regs.read_data*}] -to [get_clocks spi_sclk]
 
-# Chip select into the clk-side synchronizer
-set cs_sync [get_pins {u_regs.u_request_sync.stage1*/D}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports spi_cs_n] -to $cs_sync
-set_false_path -hold -from [get_ports spi_cs_n] -to $cs_sync
-
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

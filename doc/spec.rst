@@ -83,8 +83,7 @@ which a testbench assertion covers.
 The crossings are the sample FIFO (Gray pointers through ``sync_2ff``,
 with the write side's overflow flag carried inside the next word), the
 SPI request toggles and holding registers, the read-data holding register
-back to the SPI side, the chip select seen by the clk domain, and the
-reset releases. Each is bounded by ``set_max_delay -ignore_clock_latency``
+back to the SPI side, and the reset releases. Each is bounded by ``set_max_delay -ignore_clock_latency``
 of 7.5 ns with ``set_false_path -hold``.
 
 2.2 Resets
@@ -105,9 +104,12 @@ Reset           Clears                               Release                    
 ==============  ===================================  ====================================  ============
 
 - ``rst_n`` asserts asynchronously everywhere. In the SPI domain it also
-  clears the request toggles and holding registers. The clk domain ignores
-  SPI requests after the release of ``rst_n`` until it has seen
-  ``spi_cs_n`` high, so a transaction that began in reset has no effect.
+  clears the request toggles and holding registers. The SPI side raises
+  requests only in a transaction whose first clock came after
+  ``spi_cs_n`` had been high since the release of ``rst_n``, so a
+  transaction that began in reset has no effect. A flip-flop cleared by
+  ``spi_cs_n`` alone marks whether the first clock of the transaction has
+  passed.
 - ``CTRL.SRST`` is a pulse of 18 cycles from the register file. It starts
   in cycle 0 of a slot, so the control outputs fall at a slot boundary and
   change at most once per sample. The slot counter and the ``out_clk``
@@ -323,20 +325,27 @@ frame word written.
 4.6 Budget
 ----------
 
-The budget of one solve is given in the following table, for a datapath
-with one pipelined complex multiplier, a 40-bit complex accumulator and a
-sequential divider of one quotient bit per cycle.
+The datapath has two 18 x 18 multipliers that form one sum or difference
+of two products per cycle (half a complex product), a 40-bit complex
+accumulator, and a sequential divider of one quotient bit per cycle. Wide
+products are formed from 9-bit partial products over several cycles. A
+pair term of an iteration takes 7 cycles, and each receiver's division
+runs while the next receiver's terms are summed.
 
-=================================  =========================  ========
-Step                               Work                       Cycles
-=================================  =========================  ========
-difference and exponent            132 words, two passes      about 300
-iterations                         16 x 12 x 11 terms          about 10,000
-reciprocals                        16 x 12 + 12 divisions      about 4,000
-correction and frame               66 baselines, 172 words     about 1,000
-total                                                          about 15,000
-limit                                                          30,000
-=================================  =========================  ========
+The cycles of one solve are given in the following table, as measured on
+the RTL.
+
+===================================  ===========================  =========
+Case                                 Measured on                  Cycles
+===================================  ===========================  =========
+normal solve, 16 iterations          unit test of the solver      22,057
+normal solve, from the pins          testbench run workload       22,218
+skipped solve                        unit test of the solver      2,088
+limit                                                             30,000
+===================================  ===========================  =========
+
+The shortest frame (33 dumps at P = 4, 44 at P = 3) lasts 33,792 cycles,
+so a solve ends with a margin of about 11,700 cycles.
 
 5 Memories
 ==========

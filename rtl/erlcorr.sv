@@ -394,7 +394,6 @@ module erlcorr
     .clk              (clk_in),
     .rst_n            (rst_n_clk),
     .slot             (slot),
-    .spi_cs_n         (spi_cs_n_in),
     .write_toggle     (write_toggle),
     .write_addr       (write_addr),
     .write_data       (write_data),

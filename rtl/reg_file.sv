@@ -8,7 +8,6 @@ module reg_file (
   input  logic [1:0]  slot,
 
   // SPI requests
-  input  logic        spi_cs_n,
   input  logic        write_toggle,
   input  logic [6:0]  write_addr,
   input  logic [31:0] write_data,
@@ -76,41 +75,34 @@ module reg_file (
   // Request synchronizers
   // --------------------------------------------------------------------------
 
-  logic cs_n_sync;
   logic write_sync;
   logic read_sync;
   logic write_seen;
   logic read_seen;
-  logic armed;
   logic write_event;
   logic read_event;
 
   sync_2ff #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({spi_cs_n, write_toggle, read_toggle}),
-    .q     ({cs_n_sync, write_sync, read_sync})
+    .d     ({write_toggle, read_toggle}),
+    .q     ({write_sync, read_sync})
   );
 
-  // Requests before chip select has been seen high are absorbed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed      <= 1'b0;
       write_seen <= 1'b0;
       read_seen  <= 1'b0;
     end else begin
-      if (cs_n_sync) begin
-        armed <= 1'b1;
-      end
       write_seen <= write_sync;
       read_seen  <= read_sync;
     end
   end
 
-  assign write_event = armed && (write_sync != write_seen);
-  assign read_event  = armed && (read_sync != read_seen);
+  assign write_event = write_sync != write_seen;
+  assign read_event  = read_sync != read_seen;
 
   // --------------------------------------------------------------------------
   // Soft reset

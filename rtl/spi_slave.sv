@@ -25,6 +25,10 @@ module spi_slave (
   logic [7:0]  command;
   logic [7:0]  command_next;
   logic        read_bits;
+  logic        started_rst_n;
+  logic        started;
+  logic        armed;
+  logic        accept;
 
   // Chip select high clears the transfer state, except in scan test
   assign transfer_rst_n = test_mode ? rst_n : (rst_n && !spi_cs_n);
@@ -52,6 +56,34 @@ module spi_slave (
   end
 
   // --------------------------------------------------------------------------
+  // Transaction start after reset
+  // --------------------------------------------------------------------------
+
+  // A transaction already running when rst_n rises must have no effect, so
+  // requests are armed only from the first edge of a transaction that
+  // began with chip select high after the reset. started is cleared by
+  // chip select alone and not by rst_n, to tell the two apart.
+  assign started_rst_n = test_mode ? rst_n : !spi_cs_n;
+
+  always_ff @(posedge spi_sclk or negedge started_rst_n) begin
+    if (!started_rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge spi_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!started) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign accept = armed || !started;
+
+  // --------------------------------------------------------------------------
   // Command and request toggles
   // --------------------------------------------------------------------------
 
@@ -66,12 +98,12 @@ module spi_slave (
     end else begin
       if (bit_count == 6'd7) begin
         command <= command_next;
-        if (command_next[7]) begin
+        if (command_next[7] && accept) begin
           read_toggle <= !read_toggle;
           read_addr   <= command_next[6:0];
         end
       end
-      if (bit_count == 6'd39 && !command[7]) begin
+      if (bit_count == 6'd39 && !command[7] && accept) begin
         write_toggle <= !write_toggle;
         write_addr   <= command[6:0];
         write_data   <= {shift[30:0], spi_mosi};
