@@ -49,6 +49,11 @@ export SYNTH_HIERARCHICAL    = 0
 export ABC_AREA              = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
+# Adders and multipliers are built as parallel-prefix and Booth
+# structures before ABC. The area script alone left long carry chains in
+# the solver (r11, -2.70 ns), against -1.50 ns with them (r12).
+export SYNTH_WRAPPED_OPERATORS = 1
+
 # Input pads would otherwise serve ABC as buffers
 export DONT_USE_CELLS += sg13g2_IOPad*
 
