@@ -612,6 +612,9 @@ module gain_solver
   // Scale settings and divider start
   // ==========================================================================
 
+  // The scale unit registers these settings, so they reach the shifter one
+  // cycle late. Every state reads its scaled value five or more cycles after
+  // entry, with the settings steady, so the lag is never seen.
   always_comb begin
     scale_shift = 6'd11;
     scale_width = WIDTH_32;
