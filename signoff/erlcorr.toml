@@ -37,3 +37,14 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "scan"
 sdc  = ["constraints/scan.sdc"]
+
+# The board's 10 pF lies above the output pads' own Liberty limit (2.1 pF,
+# 1.2 ns slew at slow) and inside their tables (up to 15 pF)
+[[timing.macro_pin]]
+name   = ["u_pad_ctl_sync.u_cell/pad", "u_pad_ctl_noise_on.u_cell/pad",
+          "u_pad_ctl_noise_high.u_cell/pad", "u_pad_ctl_load.u_cell/pad",
+          "u_pad_out_clk.u_cell/pad", "u_pad_out_frame.u_cell/pad",
+          "u_pad_out_data_0.u_cell/pad", "u_pad_out_data_1.u_cell/pad",
+          "u_pad_out_data_2.u_cell/pad", "u_pad_out_data_3.u_cell/pad",
+          "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad"]
+reason = "board load of 10 pF, inside the pad's tables but above its Liberty limit"
