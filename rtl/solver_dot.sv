@@ -21,62 +21,67 @@ module solver_dot #(
 );
 
   // Operand registers
+  // For a difference y1 is negated here in 9-bit halves. The high half is
+  // complemented and the low half becomes 512 - y1[8:0], which lies in 1 to
+  // 512 and needs the tenth bit, so the halves together give exactly -y1.
   logic signed [17:0]  x0_q;
   logic signed [17:0]  y0_q;
   logic signed [17:0]  x1_q;
-  logic signed [17:0]  y1_q;
-  logic                subtract_q;
+  logic signed [8:0]   y1_high_q;
+  logic [9:0]          y1_low_q;
   logic [TAG_BITS-1:0] tag_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x0_q       <= '0;
-      y0_q       <= '0;
-      x1_q       <= '0;
-      y1_q       <= '0;
-      subtract_q <= 1'b0;
-      tag_q      <= '0;
+      x0_q      <= '0;
+      y0_q      <= '0;
+      x1_q      <= '0;
+      y1_high_q <= '0;
+      y1_low_q  <= '0;
+      tag_q     <= '0;
     end else if (clear) begin
-      x0_q       <= '0;
-      y0_q       <= '0;
-      x1_q       <= '0;
-      y1_q       <= '0;
-      subtract_q <= 1'b0;
-      tag_q      <= '0;
+      x0_q      <= '0;
+      y0_q      <= '0;
+      x1_q      <= '0;
+      y1_high_q <= '0;
+      y1_low_q  <= '0;
+      tag_q     <= '0;
     end else begin
-      x0_q       <= x0;
-      y0_q       <= y0;
-      x1_q       <= x1;
-      y1_q       <= subtract ? ~y1 : y1;
-      subtract_q <= subtract;
-      tag_q      <= tag_in;
+      x0_q      <= x0;
+      y0_q      <= y0;
+      x1_q      <= x1;
+      y1_high_q <= subtract ? ~y1[17:9] : y1[17:9];
+      y1_low_q  <= subtract ? 10'd512 - 10'(y1[8:0]) : 10'(y1[8:0]);
+      tag_q     <= tag_in;
     end
   end
 
-  // Partial sums
-  // Each y is split into 9-bit halves and both products are summed per half.
-  // For a difference y1 is complemented at the operand register, and adding
-  // x1 once per half restores the exact negative product.
-  logic signed [17:0]  x1_correction;
-  logic signed [28:0]  high_sum;
-  logic signed [28:0]  low_sum;
+  // Products
+  logic signed [26:0]  product_high0;
+  logic signed [26:0]  product_high1;
+  logic signed [27:0]  product_low0;
+  logic signed [28:0]  product_low1;
   logic [TAG_BITS-1:0] tag_p;
-
-  assign x1_correction = subtract_q ? x1_q : 18'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_sum <= '0;
-      low_sum  <= '0;
-      tag_p    <= '0;
+      product_high0 <= '0;
+      product_high1 <= '0;
+      product_low0  <= '0;
+      product_low1  <= '0;
+      tag_p         <= '0;
     end else if (clear) begin
-      high_sum <= '0;
-      low_sum  <= '0;
-      tag_p    <= '0;
+      product_high0 <= '0;
+      product_high1 <= '0;
+      product_low0  <= '0;
+      product_low1  <= '0;
+      tag_p         <= '0;
     end else begin
-      high_sum <= x0_q * $signed(y0_q[17:9]) + x1_q * $signed(y1_q[17:9]) + 29'(x1_correction);
-      low_sum  <= x0_q * $signed({1'b0, y0_q[8:0]}) + x1_q * $signed({subtract_q, y1_q[8:0]}) + 29'(x1_correction);
-      tag_p    <= tag_q;
+      product_high0 <= x0_q * $signed(y0_q[17:9]);
+      product_high1 <= x1_q * y1_high_q;
+      product_low0  <= x0_q * $signed({1'b0, y0_q[8:0]});
+      product_low1  <= x1_q * $signed({1'b0, y1_low_q});
+      tag_p         <= tag_q;
     end
   end
 
@@ -89,7 +94,10 @@ module solver_dot #(
       sum <= '0;
       tag <= '0;
     end else begin
-      sum <= (37'(high_sum) <<< 9) + 37'(low_sum);
+      sum <= (37'(product_high0) <<< 9)
+           + (37'(product_high1) <<< 9)
+           + 37'(product_low0)
+           + 37'(product_low1);
       tag <= tag_p;
     end
   end
