@@ -49,6 +49,17 @@ source $::env(PROJECT_ROOT)/flow/array_group.tcl
 update_array_group
 
 detailed_placement
+estimate_parasitics -placement
+
+# Legalization moves cells away from where repair sized them, and a few
+# gates then drive long nets at over 1 ns of slew (r14). Repair once more
+# on the legal placement and legalize the few cells that this adds.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -skip_buffering
+update_array_group
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -21,7 +21,7 @@ TNS (ns)                               -45.0          -2.08
 standard cells                         50,815         51,425
 cell area (um2)                        1,041,611      1,046,624
 utilization after repair               0.643          0.645
-hold, fast corner, ideal clocks (ns)   -0.129         -0.129
+hold, fast corner, ideal clocks (ns)   -0.185         -0.129
 =====================================  =============  =============
 
 The worst path is now a single 18 x 9 product, 10 ps short of the
