@@ -165,8 +165,11 @@ bits 6:0 the register address.
   ``clk`` cycles after the 8th rising edge. ``spi_miso`` is driven from the
   falling edge after the 16th rising edge.
 
-A transaction with any other number of clocks is ignored. ``spi_miso`` is
-low outside a read's data bits. The host must keep ``spi_cs_n`` high for
+A write that ends before its 40th clock, or a read that ends before its
+8th, has no effect. Clocks after the 40th of a write or the 48th of a read
+are ignored. A read cut short after its 8th clock has sampled the
+register, so a read of ``MEM_DATA`` still increments ``MEM_ADDR``.
+``spi_miso`` is low outside a read's data bits. The host must keep ``spi_cs_n`` high for
 at least 100 ns between transactions, and low for at least 50 ns before
 the first rising edge and after the last falling edge of ``spi_sclk``.
 
