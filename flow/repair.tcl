@@ -52,12 +52,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # Legalization moves cells away from where repair sized them, and a few
-# gates then drive long nets at over 1 ns of slew (r14). Repair once more
-# on the legal placement and legalize the few cells that this adds.
+# small gates then drive nets of 0.1 pF at over 1.3 ns of slew (r14, r15).
+# Sizing alone left them, so this last pass may buffer, on the few
+# endpoints that still fail, and the cells it adds are legalized.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -skip_buffering
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 update_array_group
 detailed_placement
 check_placement -verbose

@@ -13,3 +13,4 @@ r11,uncommitted,repair,-34.704,-165.505,-0.159,,,983167
 r12,c4f47e6,repair,-35.067,-69.384,-0.161,,,1028649
 r13,97e504e,repair,-1.982,-45.007,-0.185,,,1041611
 r14,d1dca5b,repair,-0.385,-2.083,-0.129,,,1046624
+r15,b7698ca,repair,-0.378,-1.722,-0.129,,,1046851
