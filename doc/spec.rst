@@ -421,18 +421,18 @@ The core is sized for 56% utilization of the synthesized standard-cell
 area plus the SRAM area, counted after the synthesis buffers are removed
 and before scan replacement. Its side is rounded up to a multiple of
 30.24 um, the least common multiple of the site width (0.48 um) and the
-row height (3.78 um). The sizes of run r10 are given in the following
+row height (3.78 um). The sizes of run r16 are given in the following
 table.
 
 ============================  ==============  ==================================
 Quantity                      Value           Derivation
 ============================  ==============  ==================================
-standard-cell area            730,262 um2     synthesized netlist, no buffers
+standard-cell area            767,361 um2     synthesized netlist, no buffers
 SRAM area                     869,110 um2     8 x 96,267 + 2 x 49,488
-required core area            2,855,988 um2   (730,262 + 869,110) / 0.56
-core side                     1,693.44 um     56 x 30.24, from 1,689.97
+required core area            2,922,270 um2   (767,361 + 869,110) / 0.56
+core side                     1,723.68 um     57 x 30.24, from 1,709.46
 ring space                    73.3 um         core edge to the pads' inner edge
-die side                      2,480 um        core + 2 x (140 + 180 + 70), to 10 um
+die side                      2,510 um        core + 2 x (140 + 180 + 70), to 10 um
 ============================  ==============  ==================================
 
 7.2 Pad ring
@@ -446,15 +446,14 @@ in the following table.
 ============================  ==============================
 Quantity                      Value
 ============================  ==============================
-row length between corners    2,480 - 2 x 140 - 2 x 180 = 1,840 um
+row length between corners    2,510 - 2 x 140 - 2 x 180 = 1,870 um
 pad width                     16 x 80 = 1,280 um
-I/O filler                    560 um, about 35 um per gap
+I/O filler                    590 um, about 35 um per gap
 pad-limited die side          1,280 + 2 x 180 + 2 x 140 = 1,920 um
 ============================  ==============================
 
-The die is therefore core-limited by 560 um. Pads are placed by instance
-name in the order of the pad table of the design specification (section
-6.1), spread evenly along each row, with I/O fillers in every gap, so that
+The die is therefore core-limited by 590 um. Pads are placed by instance
+name in the order of the pad table (section 6.1), spread evenly along each row, with I/O fillers in every gap, so that
 no two supply pads abut. Each pad carries a 70 x 70 um bond pad.
 
 7.3 SRAMs
@@ -621,27 +620,25 @@ wirelength only, because the timing-driven mode aborts on this design.
 11 Placement results
 ====================
 
-The results of run r10 after repair, at the slow corner with ideal clocks,
-5% derates and 0.225 ns of setup uncertainty, are given in the following
-table.
+The results of run r16 (commit 2abbba8) after repair, at the slow corner
+with ideal clocks, estimated parasitics, 5% derates and 0.225 ns of setup
+uncertainty, are given in the following table.
 
 =========================  =============
 Figure                     Value
 =========================  =============
-standard cells             49,908
-cell area                  971,776 um2
-utilization                0.642
-scan flip-flops            8,754
-WNS, clk group             -2.698 ns
-WNS, chip-select bound     -34.704 ns
-TNS                        -165.452 ns
-hold, fast corner          -0.159 ns
+standard cells             51,476
+cell area                  1,047,317 um2
+utilization                0.645
+WNS                        -0.292 ns
+TNS                        -1.146 ns
+hold, fast corner          -0.129 ns
 =========================  =============
 
-The clk misses lie in the gain solver's scaling and dot product. The
-chip-select bound counts the port's 40 ns SPI input delay, as described in
-section 2.2.
+The remaining misses lie on one partial product of the gain solver's
+multiplier. The hold misses lie on SRAM data inputs and are repaired
+after the clock tree.
 
 .. figure:: placed.png
 
-   Placed design of run r10.
+   Placed design of run r16.

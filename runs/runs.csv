@@ -14,3 +14,4 @@ r12,c4f47e6,repair,-35.067,-69.384,-0.161,,,1028649
 r13,97e504e,repair,-1.982,-45.007,-0.185,,,1041611
 r14,d1dca5b,repair,-0.385,-2.083,-0.129,,,1046624
 r15,b7698ca,repair,-0.378,-1.722,-0.129,,,1046851
+r16,2abbba8,repair,-0.292,-1.146,-0.129,,,1047317
