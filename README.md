@@ -76,13 +76,13 @@ stage is rebuilt from the committed files.
 - Output pads exceed their Liberty slew limit at the 10 pF board load.
   Their outside pins are listed under `[[timing.macro_pin]]`, which only a
   full sign-off run judges.
-- Six mutants survive (run of b7698ca). Four change no output (the floor
-  compare's bit 5, the divider's count after a clear, the frame-boundary
-  flag's reset, the stop condition at a pending swap). Two are not
-  visible at the pins within the specified timing (an 18-cycle soft reset
-  cut to one cycle, a drain started four cycles late). The scale unit's
-  32-bit width select (survivor 11) still needs a frame whose corrected
-  visibilities exceed 32 bits.
+- Six mutants survive (run of b7698ca). Three change no output (the
+  floor compare's bit 5, the divider's count after a clear, the
+  frame-boundary flag's reset). Two are not visible at the pins within
+  the specified timing (an 18-cycle soft reset cut to one cycle, a drain
+  started four cycles late). The sixth, bit 1 of the scale unit's
+  registered width select stuck at 0, came with the registered scale
+  settings and has no test yet.
 - Not tested: a reset in each cycle of a table write (review finding
   R14), WALSH_STEP values other than 16, BLANK_DUMPS clamping and zero
   settings, SPI transactions longer than 48 clocks.
