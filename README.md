@@ -42,7 +42,7 @@ d1dca5b and later is the same.
 | Placed setup WNS, slow_1p08V_125C           | -0.375 ns          | -0.292 ns (TNS -1.15 ns)        | r16, 2abbba8                 |
 | Placed hold, fast corner, ideal clocks      | 0 ns               | -0.129 ns, before the tree      | r16, 2abbba8                 |
 | Early sign-off on the placed database       | no failing item    | SIGNOFF PARTIAL, no failure     | r16, 2abbba8                 |
-| CI from a clean clone, empty HOME           | 180 min, aim 20    | passed in 8 min 18 s            | .ci/run, 18777fe             |
+| CI from a clean clone, empty HOME           | 180 min, aim 20    | passed in 9 min 26 s            | .ci/run, b66e7b2             |
 
 ## Test command
 
