@@ -6,6 +6,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/scan_tie.sv",
+    "rtl/scan_retime.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/pad_in.sv",

@@ -33,11 +33,12 @@ proc registers {args} {
   return $found
 }
 set clk_flops    [registers -rise_clock clk]
+set clk_heads    [registers -fall_clock clk]
 set rx_falling   [registers -fall_clock rx_clk]
 set rx_rising    [registers -rise_clock rx_clk]
 set spi_falling  [registers -fall_clock spi_sclk]
 set spi_rising   [registers -rise_clock spi_sclk]
-set total [expr {[llength $clk_flops] + [llength $rx_falling] + [llength $rx_rising] +
+set total [expr {[llength $clk_flops] + [llength $clk_heads] + [llength $rx_falling] + [llength $rx_rising] +
                  [llength $spi_falling] + [llength $spi_rising]}]
 set all_scan 0
 foreach inst [$block getInsts] {
@@ -61,7 +62,8 @@ proc serpentine {insts} {
 }
 
 # Six chains share the clk flip-flops. Falling-edge flip-flops lead their
-# chain, so that no bit passes two stages in one shift cycle.
+# chain, so that no bit passes two stages in one shift cycle. Each clk
+# chain starts with its scan input's falling-edge register.
 set clk_order [serpentine $clk_flops]
 set share [expr {int(ceil([llength $clk_order] / 6.0))}]
 set chains {}
@@ -116,9 +118,17 @@ proc start_near {chain port} {
   return [concat [lrange $chain $best end] [lrange $chain 0 [expr {$best - 1}]]]
 }
 
+proc scan_head {index} {
+  foreach inst $::clk_heads {
+    if {[string match "u_scan_head_$index.*" [$inst getName]]} { return $inst }
+  }
+  error "no falling-edge scan input register u_scan_head_$index"
+}
+if {[llength $clk_heads] != 6} { error "[llength $clk_heads] falling-edge clk registers, not the 6 scan heads" }
+
 set enable [pad_core_net scan_en]
 foreach chain $chains index {0 1 2 3 4 5 6 7} {
-  if {$index < 6} { set chain [start_near $chain "rx_data\[$index\]"] }
+  if {$index < 6} { set chain [concat [scan_head $index] [start_near $chain "rx_data\[$index\]"]] }
   set chain [end_clear $chain]
   set previous [pad_core_net "rx_data\[$index\]"]
   foreach inst $chain {

@@ -433,6 +433,25 @@ module erlcorr
   );
 
   // ==========================================================================
+  // Scan inputs
+  // ==========================================================================
+
+  // The tester changes the scan inputs at the clock edge on the pins, and
+  // a chain head on the rising edge sees that change inside its hold window,
+  // 3 ns of clock tree later. The six clk chains therefore start with a
+  // register on the falling edge, which the stitching places in front of
+  // the chain. The rx_clk and spi_sclk chains start with their own
+  // falling-edge registers.
+  logic [5:0] scan_head;
+
+  (* keep *) scan_retime u_scan_head_0 (.clk (clk_in), .scan_in (rx_data_in[0]), .scan_out (scan_head[0]));
+  (* keep *) scan_retime u_scan_head_1 (.clk (clk_in), .scan_in (rx_data_in[1]), .scan_out (scan_head[1]));
+  (* keep *) scan_retime u_scan_head_2 (.clk (clk_in), .scan_in (rx_data_in[2]), .scan_out (scan_head[2]));
+  (* keep *) scan_retime u_scan_head_3 (.clk (clk_in), .scan_in (rx_data_in[3]), .scan_out (scan_head[3]));
+  (* keep *) scan_retime u_scan_head_4 (.clk (clk_in), .scan_in (rx_data_in[4]), .scan_out (scan_head[4]));
+  (* keep *) scan_retime u_scan_head_5 (.clk (clk_in), .scan_in (rx_data_in[5]), .scan_out (scan_head[5]));
+
+  // ==========================================================================
   // Scan outputs
   // ==========================================================================
 
