@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC      := constraints/func.sdc constraints/scan.sdc constraints/crossings.sdc
 VIEWS    := flow/views.tcl
 
-.PHONY: ci bench mutants coverage all synth floorplan scan pdn place stitch detail repair signoff-early \
+.PHONY: ci bench mutants coverage all synth floorplan scan pdn place stitch detail repair cts scan-hold groute droute signoff-early \
         check-floorplan check-floorplan-bad ci-flow image clean FORCE
 .DELETE_ON_ERROR:
 
@@ -34,7 +34,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,$(RTL_FILES) design.json flow/config.mk)
+	$(call stamp,$(RTL_FILES) flow/config.mk)
 $(STAMPS)/floorplan.sum: $(STAGES)/1_synth.v FORCE
 	$(call stamp,$(STAGES)/1_synth.v flow/floorplan.tcl flow/array_group.tcl $(VIEWS))
 $(STAMPS)/scan.sum: $(STAGES)/2_floorplan.odb FORCE
@@ -49,6 +49,14 @@ $(STAMPS)/detail.sum: $(STAGES)/5_2_scan_stitch.odb FORCE
 	$(call stamp,$(STAGES)/5_2_scan_stitch.odb flow/detail.tcl $(VIEWS))
 $(STAMPS)/repair.sum: $(STAGES)/5_3_place_detail.odb FORCE
 	$(call stamp,$(STAGES)/5_3_place_detail.odb flow/repair.tcl flow/array_group.tcl $(VIEWS) $(SDC))
+$(STAMPS)/cts.sum: $(STAGES)/6_repair.odb FORCE
+	$(call stamp,$(STAGES)/6_repair.odb flow/cts.tcl flow/array_group.tcl $(VIEWS) $(SDC))
+$(STAMPS)/scan_hold.sum: $(STAGES)/7_1_cts.odb FORCE
+	$(call stamp,$(STAGES)/7_1_cts.odb flow/scan_hold.tcl flow/array_group.tcl $(VIEWS) $(SDC))
+$(STAMPS)/groute.sum: $(STAGES)/7_2_scan_hold.odb FORCE
+	$(call stamp,$(STAGES)/7_2_scan_hold.odb flow/global_route.tcl flow/array_group.tcl $(VIEWS) $(SDC))
+$(STAMPS)/droute.sum: $(STAGES)/8_1_global_route.odb FORCE
+	$(call stamp,$(STAGES)/8_1_global_route.odb flow/detail_route.tcl $(VIEWS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -77,6 +85,10 @@ place:     $(STAGES)/5_1_place_global.odb
 stitch:    $(STAGES)/5_2_scan_stitch.odb
 detail:    $(STAGES)/5_3_place_detail.odb
 repair:    $(STAGES)/6_repair.odb
+cts:       $(STAGES)/7_1_cts.odb
+scan-hold: $(STAGES)/7_2_scan_hold.odb
+groute:    $(STAGES)/8_1_global_route.odb
+droute:    $(STAGES)/8_2_detail_route.odb
 
 $(STAGES)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	NETLIST=$(STAGES)/1_synth.v OUT_DB=$@ $(OPENROAD) flow/floorplan.tcl > $(REPORTS)/2_floorplan.log 2>&1 \
@@ -106,6 +118,26 @@ $(STAGES)/6_repair.odb: $(STAMPS)/repair.sum
 	IN_DB=$(STAGES)/5_3_place_detail.odb OUT_DB=$@ REPORT_DIR=$(REPORTS)/6_repair \
 	  $(OPENROAD) flow/repair.tcl > $(REPORTS)/6_repair.log 2>&1 \
 	  || { tail -20 $(REPORTS)/6_repair.log; exit 1; }
+
+$(STAGES)/7_1_cts.odb: $(STAMPS)/cts.sum
+	IN_DB=$(STAGES)/6_repair.odb OUT_DB=$@ REPORT_DIR=$(REPORTS)/7_1_cts \
+	  $(OPENROAD) flow/cts.tcl > $(REPORTS)/7_1_cts.log 2>&1 \
+	  || { tail -20 $(REPORTS)/7_1_cts.log; exit 1; }
+
+$(STAGES)/7_2_scan_hold.odb: $(STAMPS)/scan_hold.sum
+	IN_DB=$(STAGES)/7_1_cts.odb OUT_DB=$@ REPORT_DIR=$(REPORTS)/7_2_scan_hold \
+	  $(OPENROAD) flow/scan_hold.tcl > $(REPORTS)/7_2_scan_hold.log 2>&1 \
+	  || { tail -20 $(REPORTS)/7_2_scan_hold.log; exit 1; }
+
+$(STAGES)/8_1_global_route.odb: $(STAMPS)/groute.sum
+	IN_DB=$(STAGES)/7_2_scan_hold.odb OUT_DB=$@ REPORT_DIR=$(REPORTS)/8_1_global_route \
+	  $(OPENROAD) flow/global_route.tcl > $(REPORTS)/8_1_global_route.log 2>&1 \
+	  || { tail -20 $(REPORTS)/8_1_global_route.log; exit 1; }
+
+$(STAGES)/8_2_detail_route.odb: $(STAMPS)/droute.sum
+	IN_DB=$(STAGES)/8_1_global_route.odb OUT_DB=$@ REPORT_DIR=$(REPORTS)/8_2_detail_route \
+	  $(OPENROAD) flow/detail_route.tcl > $(REPORTS)/8_2_detail_route.log 2>&1 \
+	  || { tail -20 $(REPORTS)/8_2_detail_route.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks

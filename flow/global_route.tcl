@@ -1,0 +1,93 @@
+# ============================================================================
+# global_route.tcl -- global routing, repair and antenna diodes
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/views.tcl
+load_stage $::env(IN_DB)
+set_flow_dont_use
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_max_fanout 8 [current_design]
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ----------------------------------------------------------------------------
+# Tracks on the cells' pin grid
+# ----------------------------------------------------------------------------
+
+# The platform's tracks miss the 0.48 um site and 0.42 um pin grid, which
+# costs the router pin access. Every signal layer gets both pitches.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  if {$grid ne "NULL"} { odb::dbTrackGrid_destroy $grid }
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Metal1 holds the cells' pins and rails, and Metal2 their access, so the
+# lower layers keep part of their tracks free. Reductions of 0.8, 0.65 and
+# 0.5 on Metal1 to Metal3 left local overflow that 50 rounds did not clear,
+# and the router then took the trunk rule off clock nets (r18). These
+# routed with no overflow at 19% of the capacity.
+set_global_routing_layer_adjustment Metal1 0.50
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -clock Metal3-Metal5
+
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts [format "GRT before repair wns %.3f tns %.3f hold %.3f" [worst_slack -max -corner slow] \
+  [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin 0.10 -max_utilization 80
+set_case_analysis 0 [get_ports scan_en]
+source $::env(PROJECT_ROOT)/flow/array_group.tcl
+update_array_group
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas and fill
+# ----------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# Plain fill only: decap cells break Metal1 spacing (M1.b) once routed
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set metrics [open $reports/metrics.txt w]
+puts $metrics [format "wns_ns       %.3f" [worst_slack -max -corner slow]]
+puts $metrics [format "tns_ns       %.3f" [total_negative_slack -max -corner slow]]
+puts $metrics [format "hold_ns      %.3f" [worst_slack -min -corner fast]]
+close $metrics
+puts [exec cat $reports/metrics.txt]
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,35 @@
+# ============================================================================
+# scan_hold.tcl -- hold repair of the scan ports in shift mode
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/views.tcl
+load_stage $::env(IN_DB)
+set_flow_dont_use
+
+# The tester drives the scan inputs up to the clock edge at the pins, so
+# the chain heads and the scan enable see the whole tree's latency as hold.
+# Functional constraints bound these ports like crossings, so only the scan
+# mode's constraints show the misses.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/scan.sdc
+set_propagated_clock [all_clocks]
+set_max_fanout 8 [current_design]
+estimate_parasitics -placement
+
+puts [format "SCAN_HOLD before fast %.3f slow %.3f" [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+repair_timing -hold -hold_margin 0.10 -max_utilization 80
+puts [format "SCAN_HOLD after fast %.3f slow %.3f" [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+
+source $::env(PROJECT_ROOT)/flow/array_group.tcl
+update_array_group
+detailed_placement
+check_placement -verbose
+global_connect
+
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_paths.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 3 > $reports/setup_paths.txt
+
+write_db $::env(OUT_DB)
