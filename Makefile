@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC      := constraints/func.sdc constraints/scan.sdc constraints/crossings.sdc
 VIEWS    := flow/views.tcl
 
-.PHONY: ci bench mutants coverage all synth floorplan scan pdn place stitch detail repair cts scan-hold groute droute signoff-early \
+.PHONY: ci bench mutants coverage views signoff all synth floorplan scan pdn place stitch detail repair cts scan-hold groute droute eco final signoff-early \
         check-floorplan check-floorplan-bad ci-flow image clean FORCE
 .DELETE_ON_ERROR:
 
@@ -57,6 +57,10 @@ $(STAMPS)/groute.sum: $(STAGES)/7_2_scan_hold.odb FORCE
 	$(call stamp,$(STAGES)/7_2_scan_hold.odb flow/global_route.tcl flow/array_group.tcl $(VIEWS) $(SDC))
 $(STAMPS)/droute.sum: $(STAGES)/8_1_global_route.odb FORCE
 	$(call stamp,$(STAGES)/8_1_global_route.odb flow/detail_route.tcl $(VIEWS))
+$(STAMPS)/eco.sum: $(STAGES)/8_2_detail_route.odb FORCE
+	$(call stamp,$(STAGES)/8_2_detail_route.odb flow/eco.tcl $(VIEWS) $(SDC))
+$(STAMPS)/final.sum: $(STAGES)/9_eco.odb FORCE
+	$(call stamp,$(STAGES)/9_eco.odb flow/final.tcl $(VIEWS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -89,6 +93,8 @@ cts:       $(STAGES)/7_1_cts.odb
 scan-hold: $(STAGES)/7_2_scan_hold.odb
 groute:    $(STAGES)/8_1_global_route.odb
 droute:    $(STAGES)/8_2_detail_route.odb
+eco:       $(STAGES)/9_eco.odb
+final:     $(STAGES)/final.odb
 
 $(STAGES)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	NETLIST=$(STAGES)/1_synth.v OUT_DB=$@ $(OPENROAD) flow/floorplan.tcl > $(REPORTS)/2_floorplan.log 2>&1 \
@@ -140,6 +146,21 @@ $(STAGES)/8_2_detail_route.odb: $(STAMPS)/droute.sum
 	  || { tail -20 $(REPORTS)/8_2_detail_route.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database, final database and netlist
+# ----------------------------------------------------------------------------
+
+$(STAGES)/9_eco.odb: $(STAMPS)/eco.sum
+	IN_DB=$(STAGES)/8_2_detail_route.odb OUT_DB=$@ REPORT_DIR=$(REPORTS)/9_eco \
+	  $(OPENROAD) flow/eco.tcl > $(REPORTS)/9_eco.log 2>&1 \
+	  || { tail -20 $(REPORTS)/9_eco.log; exit 1; }
+
+$(STAGES)/final.odb: $(STAMPS)/final.sum
+	IN_DB=$(STAGES)/9_eco.odb OUT_DB=$@ OUT_DEF=$(STAGES)/final.def OUT_NETLIST=$(STAGES)/final.v \
+	  $(OPENROAD) flow/final.tcl > $(REPORTS)/final.log 2>&1 \
+	  || { tail -20 $(REPORTS)/final.log; exit 1; }
+$(STAGES)/final.def $(STAGES)/final.v: $(STAGES)/final.odb
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -160,6 +181,109 @@ check-floorplan-bad: $(SIGNOFF_DB)
 	grep -q '^FAIL pads on the south edge' $(REPORTS)/check_floorplan_bad.log
 	grep -q '^FAIL u_long_acc.u_bank_0.u_mem in bank row 0 is R0' $(REPORTS)/check_floorplan_bad.log
 	grep -q '^check_floorplan: 2 failures' $(REPORTS)/check_floorplan_bad.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_OUT := $(BUILD)/views
+
+views: $(STAGES)/final.odb $(STAGES)/final.gds bonding-list
+	@mkdir -p $(VIEWS_OUT)
+	for corner in slow typ fast; do \
+	  IN_DB=$(STAGES)/final.odb CORNER=$$corner OUT_DIR=$(VIEWS_OUT) \
+	    $(OPENROAD) flow/handoff.tcl > $(REPORTS)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(REPORTS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(STAGES)/final.gds $(VIEWS_OUT)/erlcorr.gds
+	cp $(STAGES)/final.v $(VIEWS_OUT)/erlcorr.v
+	cp constraints/func.sdc constraints/scan.sdc constraints/crossings.sdc $(VIEWS_OUT)/
+	cp $(REPORTS)/bonding_list.csv $(VIEWS_OUT)/
+
+# ----------------------------------------------------------------------------
+# Whole sign-off: every check of the command, then the project's own
+# ----------------------------------------------------------------------------
+
+signoff: $(STAGES)/final.odb $(STAGES)/final.gds power-sources
+	signoff run signoff/erlcorr.toml -j $(THREADS)
+	$(MAKE) checks
+
+# ----------------------------------------------------------------------------
+# Project checks on the final database and netlist
+# ----------------------------------------------------------------------------
+
+FINAL_DB  := $(STAGES)/final.odb
+NETLIST   ?= $(STAGES)/final.v
+FULL_RUN  := $(SCRATCH)/erlcorr
+CHECKS    := check-final clock-tree current-density bonding-list power-sources scan-flush reset-x
+BAD_CHECKS := check-floorplan-bad clock-tree-bad current-density-bad bonding-list-bad scan-flush-bad reset-x-bad
+
+.PHONY: checks $(CHECKS) $(BAD_CHECKS)
+
+checks: $(CHECKS) $(BAD_CHECKS)
+
+check-final: $(FINAL_DB)
+	DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+clock-tree: $(FINAL_DB)
+	DB=$(FINAL_DB) SPEF=$(FULL_RUN)/parasitics/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_tree.tcl
+
+clock-tree-bad: $(FINAL_DB)
+	@mkdir -p $(REPORTS)
+	! DB=$(FINAL_DB) CASE=tests/cases/bad_clock_tree.tcl $(OPENROAD) scripts/clock_tree.tcl > $(REPORTS)/clock_tree_bad.log 2>&1
+	grep -q '^FAIL trunk nets without a rule of twice the minimum width and spacing: 1 ' $(REPORTS)/clock_tree_bad.log
+	grep -q '^FAIL trunk nets with segments under twice the minimum width: ' $(REPORTS)/clock_tree_bad.log
+	tail -1 $(REPORTS)/clock_tree_bad.log | grep -q '^FAIL clock_tree: '
+
+current-density: $(FINAL_DB)
+	DB=$(FINAL_DB) CURRENTS=$(FULL_RUN)/ir openroad -python -exit -no_init scripts/current_density.py
+
+current-density-bad: $(FINAL_DB)
+	@mkdir -p $(REPORTS)
+	! DB=$(FINAL_DB) CURRENTS=tests/cases/current_density_bad openroad -python -exit -no_init scripts/current_density.py \
+	  > $(REPORTS)/current_density_bad.log 2>&1
+	grep -q '^FAIL VDD: wires and vias above 60% of the limit at 1.25 times the current: 2, worst Via4' $(REPORTS)/current_density_bad.log
+	tail -1 $(REPORTS)/current_density_bad.log | grep -q '^FAIL current_density: 1 failures'
+
+bonding-list: $(FINAL_DB)
+	@mkdir -p $(REPORTS)
+	DB=$(FINAL_DB) OUT=$(REPORTS)/bonding_list.csv $(OPENROAD) scripts/bonding_list.tcl
+
+bonding-list-bad: $(FINAL_DB)
+	@mkdir -p $(REPORTS)
+	! DB=$(FINAL_DB) OUT=$(REPORTS)/bonding_list_bad.csv CASE=tests/cases/bad_bonding_list.tcl \
+	  $(OPENROAD) scripts/bonding_list.tcl > $(REPORTS)/bonding_list_bad.log 2>&1
+	grep -q '^FAIL pad u_pad_rx_clk.u_cell has no bond pad' $(REPORTS)/bonding_list_bad.log
+	grep -q '^FAIL bond pad of u_pad_spi_sclk.u_cell carries no signal' $(REPORTS)/bonding_list_bad.log
+	tail -1 $(REPORTS)/bonding_list_bad.log | grep -q '^FAIL bonding_list: 2 failures'
+
+# Sign-off's feed points, compared with the committed copy by its check 'rebuilt'
+power-sources: $(REPORTS)/power_sources.toml
+$(REPORTS)/power_sources.toml: $(FINAL_DB) scripts/power_sources.tcl
+	@mkdir -p $(REPORTS)
+	DB=$(FINAL_DB) OUT=$@ $(OPENROAD) scripts/power_sources.tcl
+
+scan-flush: $(NETLIST)
+	python3 scripts/scan_flush.py $(NETLIST) --work $(BUILD)/gatesim/scan_flush
+
+# Must fail on chain 7 alone
+scan-flush-bad: $(NETLIST)
+	@mkdir -p $(REPORTS)
+	-python3 scripts/scan_flush.py $(NETLIST) --case tests/cases/scan_break.sed \
+	  --work $(BUILD)/gatesim/scan_flush_bad > $(REPORTS)/scan_flush_bad.log 2>&1
+	tail -1 $(REPORTS)/scan_flush_bad.log
+	grep -q '^FAIL scan flush: chain 7,' $(REPORTS)/scan_flush_bad.log
+
+reset-x: $(NETLIST)
+	python3 scripts/reset_x.py $(NETLIST) --work $(BUILD)/gatesim/reset_x
+
+# Must fail on ctl_noise_on alone
+reset-x-bad: $(NETLIST)
+	@mkdir -p $(REPORTS)
+	-python3 scripts/reset_x.py $(NETLIST) --case tests/cases/reset_x_noise.sed \
+	  --work $(BUILD)/gatesim/reset_x_bad > $(REPORTS)/reset_x_bad.log 2>&1
+	tail -1 $(REPORTS)/reset_x_bad.log
+	grep -q '^FAIL reset X: ctl_noise_on unknown after reset' $(REPORTS)/reset_x_bad.log
 
 # Synthesis to placement, early sign-off and the floorplan check. The
 # check runs on the legal placement, where the SRAM keep-outs hold.

@@ -569,6 +569,41 @@ lead their chain, and no chain ends on the first stage of a synchronizer.
 Chain k starts at ``rx_data[k]`` and replaces the placeholder tie cell
 ``u_scan_out_tie_k``.
 
+The tester changes a scan input at the clock edge on the pins, about 3 ns
+before that edge reaches the registers, so a rising-edge chain head would
+need that much delay for hold. The functional bound on the same path
+(7.5 ns from the 5.0 ns input delay) leaves no room for it. Each clk chain
+therefore starts at a falling-edge register beside its input pad
+(``u_scan_head_k``), which samples the input half a shift cycle after it
+changes. The rx_clk and spi_sclk chains already start with falling-edge
+registers. In operation these six registers capture ``rx_data[5:0]`` and
+drive only the scan inputs of the chains.
+
+8.5 Clock trees
+---------------
+
+Each clock has one tree from the core side of its pad. Leaf clusters hold
+at most eight sinks, because of the cells' fanout limit of 8. The tree
+builder treats clock gates and SRAM clock pins as sinks of their own and
+does not balance them, so the clock stage measures the arrivals at the
+slow corner and adds buffers in front of each clock gate and each SRAM
+clock pin until their mean arrival meets the median of the ungated
+registers. Every clock net that drives no register or SRAM clock pin is a
+trunk net and carries the rule ``clock_trunk``, given in the following
+table. Leaf nets keep the default rule.
+
+=============  ==============  ==============
+Layer          Width           Spacing
+=============  ==============  ==============
+Metal1         0.32 um         0.36 um
+Metal2 to 5    0.40 um         0.42 um
+=============  ==============  ==============
+
+The targets are at most 0.6 ns of skew and 3.5 ns of insertion delay from
+the pad at the slow corner. They are measured on the routed database by
+``scripts/clock_tree.tcl``, which also reads the width of every trunk
+wire.
+
 9 Power grid
 ============
 
@@ -593,6 +628,18 @@ The SRAM pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` run upright on Metal4,
 ``VDD!`` below ``VDDARRAY!`` at the same x, so the 20 um Metal5 pitch
 crosses both. Signals route on Metal1 to Metal5.
 
+Empty sites are filled with plain fill cells. Decap cells are not used,
+because once routed they break the Metal1 spacing rule M1.b. The array's
+supply therefore relies on the halved Metal5 stripe pitch over its
+region.
+
+Every pad carries the core supply buses through the ring, and the grid
+joins the core ring to those buses with straps along each pad row. For
+the static drop, each core supply pad feeds the strap of its net nearest
+to it, where the strap leaves the pad row. ``scripts/power_sources.tcl``
+writes these 12 points from the database into
+``signoff/erlcorr.power.toml``.
+
 10 Flow
 =======
 
@@ -612,10 +659,21 @@ Database               Script                      Work
 ``5_2_scan_stitch``    ``flow/stitch.tcl``         eight chains by location
 ``5_3_place_detail``   ``flow/detail.tcl``         legalization
 ``6_repair.odb``       ``flow/repair.tcl``         electrical and setup repair at the slow corner
+``7_1_cts.odb``        ``flow/cts.tcl``            clock trees, gate and SRAM balance, trunk rule,
+                                                   setup and hold repair on propagated clocks
+``7_2_scan_hold.odb``  ``flow/scan_hold.tcl``      hold repair with the scan-mode constraints
+``8_1_global_route``   ``flow/global_route.tcl``   tracks, global routing, repair, antenna diodes,
+                                                   fill cells
+``8_2_detail_route``   ``flow/detail_route.tcl``   detailed routing, antenna check
+``9_eco.odb``          ``flow/eco.tcl``            extracted timing, last repair, incremental routing
+``final.odb``          ``flow/final.tcl``          final database, DEF and netlist
+``final.gds``          ``flow/finish_gds.py``      stream, seal ring and fill
 =====================  ==========================  ==================================================
 
 Repair loads the slow and fast corners. Global placement is driven by
 wirelength only, because the timing-driven mode aborts on this design.
+The routing tracks of Metal1 to Metal5 are laid on the cells' pin grid
+(0.48 um across, 0.42 um up) before global routing.
 
 11 Placement results
 ====================

@@ -52,16 +52,25 @@ puts [format "GRT before repair wns %.3f tns %.3f hold %.3f" [worst_slack -max -
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
+# Repairs run on the routed estimates, and the incremental router then
+# follows the legalized changes. Inside the incremental window every
+# change is legalized on its own, which took over 15 minutes (r18).
+source $::env(PROJECT_ROOT)/flow/array_group.tcl
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+update_array_group
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 0.10 -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
-source $::env(PROJECT_ROOT)/flow/array_group.tcl
 update_array_group
+global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas and fill

@@ -2,14 +2,14 @@
 # erlcorr.toml -- sign-off configuration of the chip
 # ============================================================================
 
-include = "signoff/erlcorr.limits.toml"
+include = ["signoff/erlcorr.limits.toml", "signoff/erlcorr.power.toml"]
 design  = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/erlcorr/base/1_synth.v"
-odb   = "build/stages/6_final.odb"
-gds   = "build/stages/6_final.gds"
+odb   = "build/stages/final.odb"
+gds   = "build/stages/final.gds"
 
 # Pad cells' Liberty beside the standard cells at each corner
 [[corner]]
@@ -48,3 +48,19 @@ name   = ["u_pad_ctl_sync.u_cell/pad", "u_pad_ctl_noise_on.u_cell/pad",
           "u_pad_out_data_2.u_cell/pad", "u_pad_out_data_3.u_cell/pad",
           "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad"]
 reason = "board load of 10 pF, inside the pad's tables but above its Liberty limit"
+
+# ----------------------------------------------------------------------------
+# Power at the peak of the workload
+# ----------------------------------------------------------------------------
+
+# All receivers active, correlated noise high, the solver running and a
+# drain in progress. The feed points at the core supply pads are in
+# signoff/erlcorr.power.toml, rebuilt from the database on every run.
+[power]
+workload = "test=workload"
+from_ns  = "peak_from_ns"
+to_ns    = "peak_to_ns"
+
+[[rebuilt]]
+committed = "signoff/erlcorr.power.toml"
+built     = "build/reports/power_sources.toml"
