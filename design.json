@@ -71,7 +71,9 @@
       "+test=spi",
       "+test=floor",
       "+test=stall",
-      "+test=midway"
+      "+test=midway",
+      "+test=window",
+      "+test=settings"
     ]
   },
   "spec": "doc/spec.rst",

@@ -310,6 +310,11 @@ Word        Content
 160 + k     gain g_k, real part in bits 31:16, imaginary part in bits 15:0
 ==========  =====================================================================
 
+Words 10 to 13 hold the settings as the sequencer took them at the frame
+boundary, after the rules of section 3.2: a 0 in ``FRAME_DUMPS``,
+``DUMPS_PER_STEP`` or ``WALSH_STEP`` reads as 1, and ``BLANK_DUMPS`` as
+limited to ``DUMPS_PER_STEP`` - 1.
+
 The flags in word 2 are given in the following table. A frame is valid
 when bits 0 to 2 are clear.
 

@@ -175,6 +175,9 @@ package erlcorr_model_pkg;
   // Settings copied at a frame boundary
   // --------------------------------------------------------------------------
 
+  // The reg_ fields hold the settings in effect as frame words 10 to 13 report
+  // them, with zero settings read as 1 and BLANK_DUMPS limited.
+
   class frame_settings;
     logic [31:0] reg_frame_dumps;
     logic [31:0] reg_step;
@@ -190,17 +193,17 @@ package erlcorr_model_pkg;
 
     function new(logic [31:0] fd, logic [31:0] st, logic [31:0] pat, logic [31:0] wal,
                  logic [31:0] wi0, logic [31:0] wi1);
-      reg_frame_dumps = fd & 32'h0000_FFFF;
-      reg_step        = st & 32'h0000_FFFF;
+      frame_dumps     = (fd[15:0] == 0) ? 1 : int'(fd[15:0]);
+      dumps_per_step  = (st[7:0] == 0) ? 1 : int'(st[7:0]);
+      blank_dumps     = int'(st[15:8]);
+      if (blank_dumps > dumps_per_step - 1) blank_dumps = dumps_per_step - 1;
+      walsh_step      = (wal[7:0] == 0) ? 1 : int'(wal[7:0]);
+      reg_frame_dumps = 32'(frame_dumps);
+      reg_step        = {16'd0, 8'(blank_dumps), 8'(dumps_per_step)};
       reg_pattern     = pat;
-      reg_walsh       = wal & 32'h0000_0FFF;
+      reg_walsh       = {20'd0, wal[11:8], 8'(walsh_step)};
       reg_index0      = wi0;
       reg_index1      = wi1 & 32'h0000_FFFF;
-      frame_dumps     = (reg_frame_dumps[15:0] == 0) ? 1 : int'(reg_frame_dumps[15:0]);
-      dumps_per_step  = (reg_step[7:0] == 0) ? 1 : int'(reg_step[7:0]);
-      blank_dumps     = int'(reg_step[15:8]);
-      if (blank_dumps > dumps_per_step - 1) blank_dumps = dumps_per_step - 1;
-      walsh_step      = (reg_walsh[7:0] == 0) ? 1 : int'(reg_walsh[7:0]);
       walsh_index     = {reg_index1[15:0], reg_index0};
     endfunction
 

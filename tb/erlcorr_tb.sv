@@ -288,19 +288,24 @@ module erlcorr_tb;
     return word;
   endfunction
 
-  // Walsh sign from the ctl_sync that the receivers see, then a new sample
+  // Walsh sign from the ctl_sync that the receivers see, then a new sample.
+  // The receivers take the step length from the width of the ctl_sync pulse.
   function automatic void receiver_rise();
     logic [11:0] flip;
     logic [47:0] raw;
     int          phase;
     if (ctl_sync === 1'b1 && !rx_sync_seen) begin
       rx_walsh_count = 0;
-      if (run_active && dump_ordinal >= 0) sync_sample[dump_ordinal] = rx_count;
+      if (run_active && dump_ordinal >= 0 && dump_frame.exists(dump_ordinal) &&
+          frame_first_dump[dump_frame[dump_ordinal]] == dump_ordinal && !sync_sample.exists(dump_ordinal))
+        sync_sample[dump_ordinal] = rx_count;
     end else begin
       rx_walsh_count++;
+      if (ctl_sync !== 1'b1 && rx_sync_seen) rx_walsh_step = rx_walsh_count;
     end
     rx_sync_seen = (ctl_sync === 1'b1);
-    flip = walsh_flip(rx_walsh_index, (rx_walsh_count / rx_walsh_step) % 16);
+    if (rx_sync_seen) flip = '0;
+    else flip = walsh_flip(rx_walsh_index, (rx_walsh_count / rx_walsh_step) % 16);
     if (ctl_load === 1'b1) phase = PHASE_LOAD;
     else if (ctl_noise_on === 1'b1) phase = (ctl_noise_high === 1'b1) ? PHASE_HIGH : PHASE_LOW;
     else phase = PHASE_SKY;
@@ -423,7 +428,6 @@ module erlcorr_tb;
       align_touched = 0;
       frame_set[f] = new(shadow[A_FRAME_DUMPS], shadow[A_STEP], shadow[A_PATTERN], shadow[A_WALSH],
                          shadow[A_INDEX0], shadow[A_INDEX1]);
-      if (frame_set[f].walsh_step != 16) fail("bench uses WALSH_STEP 16 only");
       frame_first_dump[f] = q;
       next_frame_start += frame_set[f].frame_dumps;
       frame_count++;
@@ -431,7 +435,22 @@ module erlcorr_tb;
     dump_frame[q] = frame_count - 1;
   endfunction
 
-  always @(posedge ctl_sync) if (rst_n && run_active) dump_start();
+  // The first ctl_sync of a run opens dump 0, and later dumps follow every 768 cycles
+  longint dump_edge = 0;
+
+  always @(posedge ctl_sync) begin
+    if (rst_n && run_active && dump_ordinal < 0) begin
+      dump_edge = clk_edge_index($realtime);
+      dump_start();
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && run_active && dump_ordinal >= 0 && clk_edge_index($realtime) == dump_edge + 768) begin
+      dump_edge += 768;
+      dump_start();
+    end
+  end
 
   // Disturbances of rx_clk mark the dumps that they touch
   task automatic disturb_begin(bit fast);
@@ -592,19 +611,19 @@ module erlcorr_tb;
   // Frame checks against the reference model
   // ==========================================================================
 
-  // Chip sign of slot t of dump q, or unknown before the run
+  // Chip sign of slot t of dump q, counted from the start of its frame, or unknown before the run
   function automatic bit chip_flip(int q, int t, output logic [11:0] flip);
+    int            f;
     int            u;
-    int            owner;
     frame_settings s;
-    u = t - dump_delay[q];
-    owner = q;
+    f = dump_frame[q];
+    u = (q - frame_first_dump[f]) * DUMP_SLOTS + t - dump_delay[q];
     if (u < 0) begin
-      if (q == 0 || !dump_frame.exists(q - 1)) return 0;
-      owner = q - 1;
-      u += DUMP_SLOTS;
+      if (f == 0 || !frame_set.exists(f - 1)) return 0;
+      f--;
+      u += frame_set[f].frame_dumps * DUMP_SLOTS;
     end
-    s = frame_set[dump_frame[owner]];
+    s = frame_set[f];
     flip = walsh_flip(s.walsh_index, (u / s.walsh_step) % 16);
     return 1;
   endfunction
@@ -618,6 +637,7 @@ module erlcorr_tb;
     int            q;
     accum = new();
     s = frame_set[f];
+    if (!sync_sample.exists(frame_first_dump[f])) return 0;
     for (int k = 0; k < s.frame_dumps; k++) begin
       q = frame_first_dump[f] + k;
       if (!dump_time.exists(q)) return 0;
@@ -626,10 +646,9 @@ module erlcorr_tb;
     for (int k = 0; k < s.frame_dumps; k++) begin
       q = frame_first_dump[f] + k;
       if (s.settling(k)) continue;
-      if (!sync_sample.exists(q)) return 0;
       if (dump_delay_changed[q]) return 0;
       if (dump_delay_changed.exists(q - 1) && dump_delay_changed[q-1]) return 0;
-      first = sync_sample[q] - lat;
+      first = sync_sample[frame_first_dump[f]] + longint'(k) * DUMP_SLOTS - lat;
       if (first < 0 || first + DUMP_SLOTS > samples.size()) return 0;
       for (int t = 0; t < DUMP_SLOTS; t++) begin
         if (!chip_flip(q, t, flip)) return 0;
@@ -937,7 +956,7 @@ module erlcorr_tb;
   bit   spi_busy       = 0;
 
   // Mode 0, most significant bit first; tx[nclk-1] is sent first
-  task automatic spi_transfer(input logic [47:0] tx, input int nclk, output logic [47:0] rx,
+  task automatic spi_transfer(input logic [95:0] tx, input int nclk, output logic [95:0] rx,
                               input real cs_hold_ns = 50.0, input real cs_gap_ns = 100.0,
                               input int write_addr = -1, input logic [31:0] write_data = 0);
     rx = '0;
@@ -952,7 +971,7 @@ module erlcorr_tb;
       spi_sclk = 1'b1;
       spi_rise_count = i + 1;
       ->spi_rise;
-      if (i == 39 && write_addr >= 0 && nclk == 40) note_write(write_addr, write_data);
+      if (i == 39 && write_addr >= 0 && nclk >= 40) note_write(write_addr, write_data);
       #(50.0);
       spi_sclk = 1'b0;
       if (i + 1 < nclk) spi_mosi = tx[nclk-2-i];
@@ -969,14 +988,14 @@ module erlcorr_tb;
 
   task automatic reg_write(input int addr, input logic [31:0] data, input real cs_hold_ns = 50.0,
                            input real cs_gap_ns = 100.0);
-    logic [47:0] rx;
+    logic [95:0] rx;
     spi_transfer({8'h00, 1'b0, 7'(addr), data}, 40, rx, cs_hold_ns, cs_gap_ns, addr, data);
     if (rx[39:0] !== 0) fail($sformatf("spi_miso not low during a write to %02h", addr));
   endtask
 
   task automatic reg_read(input int addr, output logic [31:0] data, input real cs_hold_ns = 50.0,
                           input real cs_gap_ns = 100.0);
-    logic [47:0] rx;
+    logic [95:0] rx;
     spi_transfer({1'b1, 7'(addr), 8'h00, 32'h0}, 48, rx, cs_hold_ns, cs_gap_ns);
     if (rx[47:32] !== 0) fail($sformatf("spi_miso not low before the data bits of a read of %02h", addr));
     data = rx[31:0];
@@ -1024,10 +1043,11 @@ module erlcorr_tb;
       A_INDEX1:      shadow[addr] = data & 32'h0000_FFFF;
       A_WALSH: begin
         shadow[addr] = data & 32'h0000_0FFF;
+        if (run_active && dump_ordinal >= 0 && int'(data[11:8]) != walsh_delay_now)
+          dump_delay_changed[dump_ordinal] = 1;
         walsh_delay_now = int'(data[11:8]);
         align_pending = 0;
         align_touched = 1;
-        if (run_active && dump_ordinal >= 0) dump_delay_changed[dump_ordinal] = 1;
       end
       default: ;
     endcase
@@ -1489,7 +1509,7 @@ module erlcorr_tb;
 
   task automatic test_resets();
     logic [31:0] data;
-    logic [47:0] rx;
+    logic [95:0] rx;
 
     // Chip reset at its minimum length, then the first access allowed
     chip_reset(400.0);
@@ -1676,6 +1696,195 @@ module erlcorr_tb;
   endtask
 
   // ==========================================================================
+  // Test: resets around table writes through the memory window
+  // ==========================================================================
+
+  logic [31:0] window_expect[int];
+
+  task automatic window_write(input int memory, input int word, input logic [31:0] data);
+    reg_write(A_MEM_ADDR, (memory << 8) | word);
+    reg_write(A_MEM_DATA, data);
+    window_expect[(memory << 8) | word] = data;
+  endtask
+
+  task automatic window_read(input int memory, input int word, output logic [31:0] data);
+    reg_write(A_MEM_ADDR, (memory << 8) | word);
+    reg_read(A_MEM_DATA, data);
+  endtask
+
+  // The word holds the old or the new value, and the expectation follows it
+  task automatic window_old_or_new(input int word, input logic [31:0] old, input logic [31:0] new_word,
+                                   input string when, output bit written);
+    logic [31:0] data;
+    window_read(8, word, data);
+    written = (data === new_word);
+    if (data !== old && data !== new_word)
+      fail($sformatf("table word %0d after %s: expected %h or %h, actual %h", word, when, old, new_word, data));
+    window_expect[32'h800 | word] = data;
+    solver.set_model(word, data);
+  endtask
+
+  task automatic test_window();
+    logic [31:0] data;
+    logic [31:0] old;
+    logic [31:0] new_word;
+    int          word;
+    int          guards[10] = '{32'h842, 32'h87F, 32'h880, 32'h8C1, 32'h8C2, 32'h8FF, 32'h000, 32'h001, 32'h900,
+                                32'h7FF};
+    bit          written;
+    int          first_written;
+
+    chip_reset();
+    load_model_table();
+    for (int b = 0; b < NBL; b++) window_expect[32'h800 | b] = {solver.model[b].re[15:0], solver.model[b].im[15:0]};
+    for (int g = 0; g < 10; g++) window_write(guards[g] >> 8, guards[g] & 255, 32'hA5C3_0000 | g);
+
+    // rst_n in each clk cycle after the 40th clock of a table write
+    first_written = -1;
+    for (int k = 0; k <= 12; k++) begin
+      word = (7 * k + 2) % NBL;
+      old = window_expect[32'h800 | word];
+      new_word = ~old ^ (k << 20);
+      reg_write(A_MEM_ADDR, 32'h800 | word);
+      fork
+        reg_write(A_MEM_DATA, new_word);
+        begin
+          do @(spi_rise); while (spi_rise_count != 40);
+          @(posedge clk);
+          #(real'(k) * period_ns + 1.0);
+          rst_n = 1'b0;
+          bench_reset_state();
+        end
+      join
+      #(400.0);
+      release_reset();
+      #(100.0);
+      expect_reg(A_MEM_ADDR, 0);
+      window_old_or_new(word, old, new_word, $sformatf("rst_n in cycle %0d of its write", k), written);
+      if (written && first_written < 0) first_written = k;
+      if (!written && first_written >= 0)
+        fail($sformatf("table write lost to rst_n in cycle %0d, though kept in cycle %0d", k, first_written));
+      if (!written && k >= 10) fail($sformatf("table write lost to rst_n %0d cycles after its 40th clock", k));
+    end
+    note($sformatf("table writes survive rst_n from cycle %0d after the 40th clock", first_written));
+
+    // Soft reset as close to a table write as the SPI allows, before and after it
+    for (int k = 0; k < 4; k++) begin
+      word = (7 * k + 40) % NBL;
+      old = window_expect[32'h800 | word];
+      new_word = old ^ 32'h0101_0101 << k;
+      reg_write(A_MEM_ADDR, 32'h800 | word);
+      if (k < 2) begin
+        reg_write(A_MEM_DATA, new_word, 50.0 + 2.5 * real'(k), 100.0);
+        soft_reset();
+      end else begin
+        reg_write(A_CTRL, 32'h2, 50.0 + 2.5 * real'(k), 100.0);
+        reg_write(A_MEM_DATA, new_word);
+        do reg_read(A_CTRL, data); while (data[1]);
+      end
+      window_old_or_new(word, old, new_word, "a soft reset", written);
+      if (!written) fail($sformatf("table write lost to a soft reset %s it", (k < 2) ? "after" : "before"));
+    end
+
+    // No other word changed
+    reg_write(A_MEM_ADDR, 32'h800);
+    for (int b = 0; b < NBL; b++) begin
+      reg_read(A_MEM_DATA, data);
+      if (data !== window_expect[32'h800 | b])
+        fail($sformatf("table word %0d expected %h actual %h", b, window_expect[32'h800 | b], data));
+    end
+    for (int g = 0; g < 10; g++) begin
+      window_read(guards[g] >> 8, guards[g] & 255, data);
+      if (data !== window_expect[guards[g]])
+        fail($sformatf("memory %0d word %0d expected %h actual %h", guards[g] >> 8, guards[g] & 255,
+                       window_expect[guards[g]], data));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: short Walsh steps, limited settling dumps and zero settings
+  // ==========================================================================
+
+  // Pattern S M H S, so that no solve runs and every frame is ready in time
+  localparam logic [31:0] PAT_SMHS = 32'h1C1C_1C1C;
+
+  // A write whose 40th clock falls in the middle of dump q
+  task automatic write_in_dump(input int q, input int addr, input logic [31:0] data);
+    wait_dump(q - 1);
+    #(dump_time[q - 1] + 1.5 * 768.0 * period_ns - 3950.0 - $realtime);
+    reg_write(addr, data);
+  endtask
+
+  task automatic test_settings();
+    logic [31:0] data;
+    logic [31:0] delay;
+    int          checked;
+    int          first_long;
+    int          overruns;
+    logic [31:0] walsh_steps[6] = '{32'd1, 32'd0, 32'd3, 32'd5, 32'd40, 32'd16};
+    logic [31:0] steps[6]       = '{32'h0302, 32'h0500, 32'hFF04, 32'h0202, 32'h0000, 32'h0103};
+
+    chip_reset();
+    load_model_table();
+    calibrate();
+    delay = shadow[A_WALSH] & 32'h0000_0F00;
+
+    // One Walsh step and STEP setting per frame of 10 dumps
+    checked = frames_checked;
+    settings(10, steps[0], PAT_SMHS);
+    reg_write(A_WALSH, delay | walsh_steps[0]);
+    reg_write(A_CTRL, 1);
+    for (int i = 1; i < 6; i++) begin
+      wait_frame_start(i - 1);
+      wait_dump(frame_first_dump[i - 1] + 2);
+      reg_write(A_WALSH, delay | walsh_steps[i]);
+      reg_write(A_STEP, steps[i]);
+    end
+    wait_frames(6, 600000.0);
+    reg_write(A_CTRL, 0);
+    wait_idle();
+    for (int f = 0; f < 6; f++) begin
+      if (!received.exists(f)) continue;
+      note($sformatf("frame %0d: WALSH %h, STEP %h, counts %h %h", f, last_words[f].words[13],
+                     last_words[f].words[11], last_words[f].words[4], last_words[f].words[5]));
+    end
+    if (frames_checked - checked != 6)
+      fail($sformatf("%0d of 6 frames with short Walsh steps checked against the model", frames_checked - checked));
+
+    // Frames of one dump from FRAME_DUMPS = 0, each solve overrun by the next swap
+    checked = frames_checked;
+    word9_known = 0;
+    settings(0, 32'h0000, PAT_SKY);
+    reg_write(A_CTRL, 1);
+    write_in_dump(5, A_FRAME_DUMPS, 10);
+    wait_frames(3, 300000.0);
+    reg_write(A_CTRL, 0);
+    wait_idle();
+
+    first_long = -1;
+    for (int f = frame_count - 1; f >= 0; f--)
+      if (frame_set[f].frame_dumps > 1) first_long = f;
+    overruns = first_long - 1;
+    note($sformatf("%0d frames of one dump", first_long));
+    if (first_long < 3) fail("fewer than three frames of one dump");
+    for (int f = 0; f < first_long - 1; f++)
+      if (received.exists(f)) fail($sformatf("frame %0d of one dump was sent, though its solve was overrun", f));
+    for (int f = first_long - 1; f <= first_long + 1; f++) begin
+      if (!received.exists(f)) begin
+        fail($sformatf("frame %0d not sent after the frames of one dump", f));
+        continue;
+      end
+      if (last_words[f].words[9] !== 32'(overruns))
+        fail($sformatf("frame %0d word 9 expected %0d overruns, actual %h", f, overruns, last_words[f].words[9]));
+    end
+    if (frames_checked - checked < 3) fail("frames after the frames of one dump not checked against the model");
+    expect_reg(A_ERRORS, 32'(overruns));
+    expect_reg(A_STATUS, 32'h05, 32'h05);
+    expect_reg(A_FRAMES, 32'(frames_complete));
+    word9_known = 1;
+  endtask
+
+  // ==========================================================================
   // Test: gain floor, saturated inverse gains and large visibilities
   // ==========================================================================
 
@@ -1784,6 +1993,20 @@ module erlcorr_tb;
         calibrate();
       end
     end
+
+    // The gains of 64 are kept through a skipped solve, and 120 sky dumps take V'(0,1) past 32 bits
+    checked = frames_checked;
+    gen_mode = GEN_DESIGN;
+    settings(121, 32'h01FF, PAT_SKY);
+    reg_write(A_CTRL, 1);
+    wait_frames(1, 900000.0);
+    reg_write(A_CTRL, 0);
+    wait_idle();
+    gen_mode = GEN_NOISE;
+    if (frames_checked == checked) fail("long sky frame not checked against the model");
+    if (received.exists(0) && last_words[0].words[16] !== 32'h7FFF_FFFF)
+      fail($sformatf("V'(0,1) of 120 sky dumps with saturated inverse gains is %h, not 7fffffff",
+                     last_words[0].words[16]));
   endtask
 
   // ==========================================================================
@@ -1889,10 +2112,67 @@ module erlcorr_tb;
   // Test: SPI transactions and the request handshake
   // ==========================================================================
 
+  // Clocks after the 40th of a write or the 48th of a read are ignored
+  task automatic long_and_short_transactions();
+    logic [31:0] data;
+    logic [95:0] rx;
+    logic [95:0] tx;
+    logic [31:0] value;
+    logic [47:0] tail;
+    int          extra[5] = '{1, 7, 8, 40, 48};
+    int          data_bits;
+
+    for (int i = 0; i < 5; i++) begin
+      value = 32'h0000_0040 >> i;
+      tail  = {1'b0, 7'(A_CTRL), 32'h0000_0003, 8'hFF} ^ 48'(i);
+      tx    = ({48'd0, 1'b0, 7'(A_IRQ_EN), value} << extra[i]) | 96'(tail >> (48 - extra[i]));
+      spi_transfer(tx, 40 + extra[i], rx, 50.0, 100.0, A_IRQ_EN, value);
+      if (rx !== 0) fail($sformatf("spi_miso not low in a write of %0d clocks", 40 + extra[i]));
+      expect_reg(A_IRQ_EN, value);
+      expect_reg(A_CTRL, 0);
+
+      tail = {1'b0, 7'(A_IRQ_EN), 32'h0000_007E, 8'h00} ^ 48'(i);
+      tx   = ({48'd0, 1'b1, 7'(A_ID), 8'hFF, 32'hFFFF_FFFF} << extra[i]) | 96'(tail >> (48 - extra[i]));
+      spi_transfer(tx, 48 + extra[i], rx, 50.0, 100.0);
+      if (rx !== ({48'd0, 16'd0, CHIP_ID} << extra[i]))
+        fail($sformatf("read of ID with %0d clocks returned %h", 48 + extra[i], rx));
+      expect_reg(A_IRQ_EN, value);
+    end
+
+    // MEM_ADDR counts exactly one access for a long read or write and for a read cut after its 8th clock
+    reg_write(A_MEM_ADDR, 32'h0000_0F10);
+    tx = {1'b0, 7'(A_MEM_DATA), 32'h1234_5678, 24'hFF_FFFF};
+    spi_transfer(tx, 64, rx, 50.0, 100.0);
+    expect_reg(A_MEM_ADDR, 32'h0000_0F11);
+    tx = {1'b1, 7'(A_MEM_DATA), 8'h00, 32'h0, 1'b1, 7'(A_MEM_DATA), 8'h00};
+    spi_transfer(tx, 64, rx, 50.0, 100.0);
+    expect_reg(A_MEM_ADDR, 32'h0000_0F12);
+    for (int n = 6; n <= 20; n++) begin
+      reg_write(A_MEM_ADDR, 32'h0000_0F20);
+      tx = {1'b1, 7'(A_ID), 8'hFF, 24'hFF_FFFF} >> (40 - n);
+      spi_transfer(tx, n, rx, 50.0, 100.0);
+      data_bits = (n > 16) ? n - 16 : 0;
+      if ((rx & ((96'd1 << data_bits) - 1)) !== 96'(CHIP_ID >> (32 - data_bits)))
+        fail($sformatf("read of ID cut after %0d clocks returned %h", n, rx));
+      if ((rx >> data_bits) !== 0)
+        fail($sformatf("spi_miso not low before the data bits of a read cut after %0d clocks", n));
+      tx = {1'b1, 7'(A_MEM_DATA), 8'h00, 24'h0} >> (40 - n);
+      spi_transfer(tx, n, rx, 50.0, 100.0);
+      reg_read(A_MEM_ADDR, data);
+      if (data !== ((n >= 8) ? 32'h0000_0F21 : 32'h0000_0F20))
+        fail($sformatf("MEM_ADDR %h after a read of MEM_DATA cut after %0d clocks", data, n));
+    end
+
+    // A write one clock short has no effect
+    spi_transfer({8'h00, 1'b0, 7'(A_MEM_ADDR), 32'h0000_0333} >> 1, 39, rx, 50.0, 100.0);
+    reg_read(A_MEM_ADDR, data);
+    if (data !== 32'h0000_0F21) fail($sformatf("MEM_ADDR %h after a write of 39 clocks", data));
+  endtask
+
   task automatic test_spi();
     logic [31:0] data;
-    logic [47:0] rx;
-    logic [47:0] tx;
+    logic [95:0] rx;
+    logic [95:0] tx;
     logic [31:0] values[8] = '{32'h0000_007E, 32'h0000_0017, 32'h0000_0305, 32'h1B2C_3D4E,
                                32'h0000_0510, 32'h1357_9BDF, 32'h0000_2468, 32'h0000_0A33};
     logic [31:0] flips[8]  = '{32'h0000_002A, 32'h0000_000F, 32'h0000_0101, 32'hFFFF_FFFF,
@@ -1915,6 +2195,8 @@ module erlcorr_tb;
     end
     reg_write(A_IRQ_EN, 32'h22, 50.0, 100.0);
     expect_reg(A_IRQ_EN, 32'h22, 32'hFFFF_FFFF);
+
+    long_and_short_transactions();
 
     // rst_n in each cycle of the write handshake
     for (int k = 0; k < 8; k++) begin
@@ -2015,6 +2297,8 @@ module erlcorr_tb;
       "stall":     test_stall();
       "midway":    test_midway();
       "spi":       test_spi();
+      "window":    test_window();
+      "settings":  test_settings();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d frames checked against the model, %0d complete, %0d cut", frames_checked,
