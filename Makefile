@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC      := constraints/func.sdc constraints/scan.sdc constraints/crossings.sdc
 VIEWS    := flow/views.tcl
 
-.PHONY: ci bench mutants coverage views signoff all synth floorplan scan pdn place stitch detail repair cts scan-hold groute droute eco final signoff-early \
+.PHONY: ci bench mutants coverage views signoff all synth floorplan scan pdn place stitch detail repair cts scan-hold groute droute eco final gds signoff-early \
         check-floorplan check-floorplan-bad ci-flow image clean FORCE
 .DELETE_ON_ERROR:
 
@@ -160,6 +160,19 @@ $(STAGES)/final.odb: $(STAMPS)/final.sum
 	  || { tail -20 $(REPORTS)/final.log; exit 1; }
 $(STAGES)/final.def $(STAGES)/final.v: $(STAGES)/final.odb
 
+# The kit's seal ring at the die's size, then stream, seal ring and fill
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+gds: $(STAGES)/final.gds
+$(STAGES)/final.gds: $(STAGES)/final.odb flow/finish_gds.py
+	side=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $(STAGES)/final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$side -rd height=$$side -rd output=$(STAGES)/sealring.gds > $(REPORTS)/final_gds.log 2>&1 \
+	  || { tail -20 $(REPORTS)/final_gds.log; exit 1; }
+	klayout -b -r flow/finish_gds.py -rd def_file=$(STAGES)/final.def -rd seal_file=$(STAGES)/sealring.gds \
+	  -rd out_file=$@ >> $(REPORTS)/final_gds.log 2>&1 || { tail -20 $(REPORTS)/final_gds.log; exit 1; }
+	grep '^\[' $(REPORTS)/final_gds.log
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -295,13 +308,14 @@ ci-flow:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Testbench and mutants in sign-off, then the flow to a legal placement
+# Testbench, mutants and coverage in sign-off, then the flow to a legal
+# placement
 ci:
 	$(MAKE) bench
 	$(MAKE) ci-flow
 
 bench:
-	signoff run signoff/erlcorr.toml --only lock,design,bench,mutants --out $(SCRATCH)/function -j $(THREADS)
+	signoff run signoff/erlcorr.toml --only lock,design,bench,mutants,coverage --out $(SCRATCH)/function -j $(THREADS)
 
 coverage:
 	signoff run signoff/erlcorr.toml --only coverage --out $(SCRATCH)/coverage -j $(THREADS)

@@ -51,7 +51,7 @@ R12    M    spi_cs_n idle high would hold the SPI        In test mode every clea
             scan chain clear in shift.
 R13    M    Soft reset in any cycle could move out_data  Soft reset reaches the port at a nibble         test=srst_send
             inside the receiver's setup window.          boundary. The divider keeps running.
-R14    M    Asynchronous rst_n during an SRAM write      SRAM-driving registers reset synchronously.     test=midway (not in each cycle of a table write)
+R14    M    Asynchronous rst_n during an SRAM write      SRAM-driving registers reset synchronously.     test=window, test=midway
             could move address or enable.
 R15    M    10 pF is above the output pads' Liberty      Outside pins listed under macro_pin with        electrical sign-off (not yet run)
             limit.                                       their reason.

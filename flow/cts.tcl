@@ -122,21 +122,23 @@ proc delay_clock_pin {iterm count} {
   }
 }
 
-# Two rounds: a first estimate of 0.15 ns a buffer, then the remainder at
-# the delay measured
-set step 0.15
-for {set round 1} {$round <= 2} {incr round} {
+# One buffer a round at every pin still more than 0.08 ns early, about
+# half a buffer's delay. The delay of a buffer here depends on the pin's
+# load, so a count from a fixed delay put one SRAM clock pin 0.4 ns late
+# (r20), and one from the first buffer's gain left the SRAMs 0.7 ns early.
+for {set round 1} {$round <= 12} {incr round} {
   set inserted 0
   dict for {iterm deficit} [clock_deficits] {
-    set count [expr {int(floor($deficit / $step))}]
-    if {$count < 1} continue
-    delay_clock_pin $iterm $count
-    incr inserted $count
+    if {$deficit < 0.08} continue
+    delay_clock_pin $iterm 1
+    incr inserted
   }
   puts "BALANCE round $round buffers $inserted"
   if {$inserted == 0} break
   estimate_parasitics -placement
 }
+set left [lsort -real [dict values [clock_deficits]]]
+puts [format "BALANCE remaining deficits %.3f to %.3f ns" [lindex $left 0] [lindex $left end]]
 update_array_group
 detailed_placement
 estimate_parasitics -placement

@@ -65,6 +65,12 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+# Routed and extracted, the hold at the frame buffer's inputs came out
+# 0.17 ns below these estimates (r21). Their checks get 0.2 ns more hold
+# uncertainty for this repair alone, which the sign-off constraints do not
+# carry. A margin of 0.25 ns on every endpoint would have touched 9,127.
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *CLK"]
+set_clock_uncertainty -hold 0.25 $sram_clocks
 repair_timing -hold -hold_margin 0.10 -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
 update_array_group

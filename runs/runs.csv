@@ -15,3 +15,7 @@ r13,97e504e,repair,-1.982,-45.007,-0.185,,,1041611
 r14,d1dca5b,repair,-0.385,-2.083,-0.129,,,1046624
 r15,b7698ca,repair,-0.378,-1.722,-0.129,,,1046851
 r16,2abbba8,repair,-0.292,-1.146,-0.129,,,1047317
+r17,ace5d1d + clock stage,clock tree,-0.372,-1.550,0.045,,,
+r18,be71879 (RTL ace5d1d),global route (stopped in repair),-3.083,-45.339,-0.078,0,,
+r19,ace5d1d + solver region,repair,-1.734,-24.978,-0.110,,,1044412
+r20,c5cf299 + stages of a947e8e,global route,-0.293,-0.461,0.063,0,,1050304
