@@ -28,6 +28,25 @@ proc report_slack {label} {
 report_slack before
 
 # ----------------------------------------------------------------------------
+# Nothing to mend
+# ----------------------------------------------------------------------------
+
+# A database with no setup, hold or antenna miss passes unchanged. The
+# router started afresh on a routed database here took the old wires as
+# violations (825,179 in r21) and did not reduce them, so a change is
+# made only when one is needed.
+set antenna_nets [check_antennas -report_file $reports/antenna_before.rpt]
+if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0 &&
+    [worst_slack -min -corner slow] >= 0 && $antenna_nets == 0} {
+  puts "ECO no change needed"
+  report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/setup_paths.txt
+  report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_paths.txt
+  write_db $::env(OUT_DB)
+  exit 0
+}
+puts "ECO repairs: antenna nets $antenna_nets"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

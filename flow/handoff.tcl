@@ -23,7 +23,7 @@ read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 set out $::env(OUT_DIR)
 file mkdir $out
