@@ -56,8 +56,10 @@ set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sclk -max $io_max $spi_inputs
 set_input_delay -clock spi_sclk -min 0.0     $spi_inputs
 
-set_output_delay -clock spi_sclk -max $io_max [get_ports spi_miso]
-set_output_delay -clock spi_sclk -min 0.0     [get_ports spi_miso]
+# spi_miso changes on the falling edge of spi_sclk, as in operation, so the
+# tester strobes it against that edge
+set_output_delay -clock spi_sclk -clock_fall -max $io_max [get_ports spi_miso]
+set_output_delay -clock spi_sclk -clock_fall -min 0.0     [get_ports spi_miso]
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

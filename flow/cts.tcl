@@ -30,6 +30,32 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Fanout of the tree
+# ----------------------------------------------------------------------------
+
+# The builder gave the roots of some gated trees 16 loads, over the
+# cells' fanout limit of 8 (r22). Such a net's loads are split in groups of
+# eight, each behind a buffer of its own.
+set split_index 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  if {[llength $loads] <= 8} continue
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    incr split_index
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set location [[[[ord::get_db_block] findITerm [lindex $group 0]] getInst] getLocation]
+    insert_buffer -load_pins [get_pins $group] -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name clock_split_$split_index -net_name clock_split_net_$split_index
+  }
+}
+puts "CTS fanout split buffers $split_index"
+
+# ----------------------------------------------------------------------------
 # Legal placement of the tree
 # ----------------------------------------------------------------------------
 
@@ -211,11 +237,11 @@ puts "CTS trunk nets $trunks leaf nets $leaves"
 set_max_fanout 8 [current_design]
 
 # Shift paths get hold repair only with the scan enable free
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 300
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 0.10 -max_utilization 80
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 update_array_group
 detailed_placement

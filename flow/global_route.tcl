@@ -56,8 +56,11 @@ puts [format "GRT before repair wns %.3f tns %.3f hold %.3f" [worst_slack -max -
 # follows the legalized changes. Inside the incremental window every
 # change is legalized on its own, which took over 15 minutes (r18).
 source $::env(PROJECT_ROOT)/flow/array_group.tcl
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+# Margins of 20%: routed, the SRAM address pins and outputs and a few
+# register outputs went past their limits at every corner (r22). Long
+# nets are buffered too, as one xor2_1 drove 224 fF into the worst path.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 300
 update_array_group
 global_route -start_incremental
 detailed_placement
@@ -72,7 +75,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *CLK"]
 set_clock_uncertainty -hold 0.25 $sram_clocks
 repair_timing -hold -hold_margin 0.10 -max_utilization 80
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 update_array_group
 global_route -start_incremental
 detailed_placement

@@ -15,11 +15,13 @@ set_max_fanout 8 [current_design]
 # Repair
 # ----------------------------------------------------------------------------
 
-# The scan enable tree is built with scan_en free. Held at 0, as in
-# operation, its net is a constant that repair_design leaves alone.
-unset_case_analysis [get_ports scan_en]
+# The scan enable and test mode trees are built with both inputs free.
+# Held at 0, as in operation, their nets are constants that repair_design
+# leaves alone, and test_mode's pad then drove its whole net (2.4 ns of
+# slew at sign-off, r22).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 
 # repair_timing strings dozens of rebuffer cells in a row on some side
@@ -39,9 +41,9 @@ foreach inst [$block getInsts] {
 }
 puts "REPAIR chained rebuffers [llength $chained]"
 if {[llength $chained]} { remove_buffers {*}[get_cells $chained] }
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -skip_buffering
 
 # Repair buffers join no group by themselves
@@ -55,9 +57,9 @@ estimate_parasitics -placement
 # small gates then drive nets of 0.1 pF at over 1.3 ns of slew (r14, r15).
 # Sizing alone left them, so this last pass may buffer, on the few
 # endpoints that still fail, and the cells it adds are legalized.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 update_array_group
 detailed_placement

@@ -64,3 +64,75 @@ to_ns    = "peak_to_ns"
 [[rebuilt]]
 committed = "signoff/erlcorr.power.toml"
 built     = "build/reports/power_sources.toml"
+
+# ----------------------------------------------------------------------------
+# Scan insertion
+# ----------------------------------------------------------------------------
+
+# The chains are stitched after synthesis. In operation both test inputs
+# are low, and the outputs then carry the functional signals.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Scan test: the reset bypasses its synchronizers, and the tester holds it
+# steady around every clock pulse
+[[crossing]]
+scheme = "other"
+modes  = ["scan"]
+from   = ["rst_n"]
+reason = "in scan test every reset follows rst_n directly, and the tester changes it only between clock pulses"
+
+# Scan test: the rx_clk and spi_sclk chain ends reach their output pins
+# through the test multiplexers, which the tester strobes after the shift edge
+[[crossing]]
+scheme = "other"
+modes  = ["scan"]
+from   = ["u_capture.rx_word", "u_spi.command"]
+to     = ["ctl_noise_high", "ctl_load"]
+reason = "chain ends of the rx_clk and spi_sclk chains, strobed by the tester at the 20 MHz shift rate on all clocks"
+
+# Scan test: the receiver inputs are driven by the tester against clk
+[[crossing]]
+scheme = "other"
+modes  = ["scan"]
+from   = ["rx_data"]
+reason = "in scan test the tester drives rx_data, clk and rx_clk from one 20 MHz timing set"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_capture.write_gray", "u_capture.read_gray", "u_capture.read_bin[3]",
+          "u_spi.write_toggle", "u_spi.read_toggle"]
+reason = "Gray pointers of the sample FIFO and the SPI request toggles, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_regs.clear"]
+reason = "the pad reset and the soft reset are released through reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_capture.fifo_word"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spi.write_addr", "u_spi.write_data", "u_spi.read_addr"]
+reason = "request address and data are held from the toggle until the clk side has synchronized it"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.read_data"]
+to     = ["u_spi.shift"]
+reason = "the read data is loaded within 10 core cycles (75 ns) of the 8th SPI clock and taken at the 16th, 800 ns later"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_data"]
+reason = "rx_data is timed against rx_clk by its input delays; its paths to the scan input registers and chain heads are used only in scan test"
