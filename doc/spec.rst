@@ -616,8 +616,8 @@ given in the following table.
 Layer           Direction  Width        Pitch      Use
 ==============  =========  ===========  =========  =========================================
 TopMetal1/2     ring       10 um        3 um gap   core ring, 6 um from the core
-TopMetal2       H          5.0 um       75.6 um    straps
-TopMetal1       V          5.0 um       75.6 um    straps
+TopMetal2       H          7.0 um       75.6 um    straps
+TopMetal1       V          7.0 um       75.6 um    straps
 Metal5          H          1.6 um       75.6 um    stripes between rails, halved over the array
 Metal5          H          2.0 um       20 um      across the SRAM supply pins
 Metal4          V          1.2 um       75.6 um    rails up to Metal5

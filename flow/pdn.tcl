@@ -34,10 +34,13 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} \
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
+# Straps of 5 um left 1.71% of static drop on VDD at the workload's peak,
+# over the 1.6% limit (r22), so they are 7 um wide
 set strap_pitch 75.6
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch $strap_pitch -offset 18.0 \
+set strap_width 7.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 18.0 \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch $strap_pitch -offset 18.0 \
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset 18.0 \
   -extend_to_core_ring
 # The rails reach Metal5 through Metal4 stripes. Direct stacks from Metal1
 # to TopMetal1 collide with the Metal5 stripes and leave whole rows open.
