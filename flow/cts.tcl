@@ -238,7 +238,7 @@ set_max_fanout 8 [current_design]
 
 # Shift paths get hold repair only with the scan enable free
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 300
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 0.10 -max_utilization 80
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -58,9 +58,9 @@ puts [format "GRT before repair wns %.3f tns %.3f hold %.3f" [worst_slack -max -
 source $::env(PROJECT_ROOT)/flow/array_group.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Margins of 20%: routed, the SRAM address pins and outputs and a few
-# register outputs went past their limits at every corner (r22). Long
-# nets are buffered too, as one xor2_1 drove 224 fF into the worst path.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 300
+# register outputs went past their limits at every corner (r22). A
+# length limit of 300 um put 4,811 buffers on 2,519 nets and cost 0.26 ns.
+repair_design -slew_margin 20 -cap_margin 20
 update_array_group
 global_route -start_incremental
 detailed_placement
