@@ -18,8 +18,15 @@ file mkdir $reports
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+# Extracted parasitics reach the timer only through a SPEF. Without it the
+# slack read +1.069 ns where sign-off found -1.170 ns (r22).
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+proc extract_and_read {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(REPORT_DIR)/extracted.spef
+  read_spef $::env(REPORT_DIR)/extracted.spef
+}
+extract_and_read
 proc report_slack {label} {
   puts [format "ECO %s wns %.3f tns %.3f hold %.3f hold_slow %.3f" $label \
     [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
@@ -140,7 +147,7 @@ check_antennas -report_file $reports/antenna.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_and_read
 report_slack after
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_paths.txt

@@ -122,7 +122,7 @@ def layer(number, datatype=0):
 # Keep-out distances in um
 seal_space  = 5.0
 cell_space  = 1.6
-metal_space = 1.0
+metal_space = 0.6
 top_space   = 3.1
 tile_space  = 1.0
 

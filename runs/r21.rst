@@ -15,10 +15,12 @@ threads with no violation left:
    [INFO ANT-0002] Found 82 net violations.
    [INFO ANT-0001] Found 88 pin violations.
 
-Extracted at the slow corner, setup had 1.069 ns to spare, but hold
-missed by 0.071 ns at the fast corner and 0.103 ns at the slow one, on 21
-inputs of the frame buffer (``A_DIN``, ``A_ADDR``), where the global-route
-estimates had shown +0.063 ns. The antenna rule failed on 82 nets.
+The ECO stage's first report read setup +1.069 ns and hold -0.071 ns at
+the fast corner and -0.103 ns at the slow one, on 21 inputs of the frame
+buffer (``A_DIN``, ``A_ADDR``), where the global-route estimates had
+shown +0.063 ns. Those setup and hold figures came without wire
+parasitics (the extraction was not read back, r22); sign-off later found
+setup at -1.170 ns. The antenna rule failed on 82 nets.
 
 The first ECO on the routed database stopped three times:
 

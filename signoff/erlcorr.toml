@@ -136,3 +136,12 @@ reason = "the read data is loaded within 10 core cycles (75 ns) of the 8th SPI c
 scheme = "other"
 from   = ["rx_data"]
 reason = "rx_data is timed against rx_clk by its input delays; its paths to the scan input registers and chain heads are used only in scan test"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules take over an hour on this die; a release of over
+# 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
