@@ -38,14 +38,15 @@ report_slack before
 # Nothing to mend
 # ----------------------------------------------------------------------------
 
-# A database with no setup, hold or antenna miss passes unchanged. The
-# router started afresh on a routed database here took the old wires as
+# A database with no hold or antenna miss passes unchanged. The router
+# started afresh on a routed database here took the old wires as
 # violations (825,179 in r21) and did not reduce them, so a change is
-# made only when one is needed.
+# made only when one is needed. Setup misses are reported and left: the
+# ones seen so far lie inside the solver's products and need placement or
+# RTL changes, which an ECO of buffers cannot give.
 set antenna_nets [check_antennas -report_file $reports/antenna_before.rpt]
-if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0 &&
-    [worst_slack -min -corner slow] >= 0 && $antenna_nets == 0} {
-  puts "ECO no change needed"
+if {[worst_slack -min -corner fast] >= 0 && [worst_slack -min -corner slow] >= 0 && $antenna_nets == 0} {
+  puts [format "ECO no change needed, setup misses left: wns %.3f ns" [worst_slack -max -corner slow]]
   report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/setup_paths.txt
   report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_paths.txt
   write_db $::env(OUT_DB)

@@ -82,7 +82,10 @@ routing = def_text[def_text.find("\nSPECIALNETS"):def_text.find("\nEND NETS")]
 placed_vias = sum(1 for word in re.findall(r"\)\s+(\S+)", routing) if word in via_names)
 streamed_vias = sum(instance.size() for instance in top.each_inst() if instance.cell.name.startswith("VIA_"))
 log(f"vias: {placed_vias} in the DEF, {streamed_vias} in the GDS")
-if streamed_vias != placed_vias or placed_vias == 0:
+# A DEF read from the wrong folder loses its vias with only a warning, so
+# fewer vias than the DEF names is an error. The count of the DEF text
+# misses some forms of routed via, so more is not.
+if streamed_vias < placed_vias or placed_vias == 0:
     failures.append(f"the DEF places {placed_vias} vias and the GDS holds {streamed_vias}")
 
 # ----------------------------------------------------------------------------

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && ![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     if {[string match sg13g2_sdf* [$master getName]]} { incr scan_flops }
     if {[regexp {^sg13g2_df} [$master getName]]} { lappend plain_flops [$inst getName] }
@@ -61,12 +61,18 @@ set config_text [read [open $::env(PROJECT_ROOT)/flow/config.mk]]
 if {![regexp {MIN_ROUTING_LAYER\s*=\s*Metal1\M} $config_text] || ![regexp {MAX_ROUTING_LAYER\s*=\s*Metal5\M} $config_text]} {
   fail "flow/config.mk does not route signals on Metal1 to Metal5"
 }
+set decoder [odb::new_dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach layer [$wire getLayers] {
-    if {[$layer getName] in {TopMetal1 TopMetal2}} { fail "signal [$net getName] is routed on [$layer getName]"; break }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] in {TopMetal1 TopMetal2}} {
+      fail "signal [$net getName] is routed on [$layer getName]"
+      break
+    }
   }
 }
 
