@@ -321,11 +321,11 @@ coverage:
 	signoff run signoff/erlcorr.toml --only coverage --out $(SCRATCH)/coverage -j $(THREADS)
 
 # ----------------------------------------------------------------------------
-# Picture of the placed design
+# Picture of the routed chip
 # ----------------------------------------------------------------------------
 
-image: $(STAGES)/6_repair.odb
-	IN_DB=$< IMAGE=doc/placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+image: $(STAGES)/final.odb
+	IN_DB=$< IMAGE=doc/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
 
 clean:
 	rm -rf $(STAGES) $(STAMPS) $(REPORTS) $(ORFS) $(SCRATCH)

@@ -17,8 +17,10 @@ set_max_fanout 8 [current_design]
 estimate_parasitics -placement
 
 puts [format "SCAN_HOLD before fast %.3f slow %.3f" [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
-# Routed, four receiver inputs missed this hold by up to 0.15 ns (r22)
-repair_timing -hold -hold_margin 0.25 -max_utilization 80
+# A margin of 0.25 ns, for the four receiver inputs that missed this hold
+# by up to 0.15 ns once routed (r22, r23), put 8,730 buffers on the shift
+# paths and left global routing congested (r24)
+repair_timing -hold -hold_margin 0.10 -max_utilization 80
 puts [format "SCAN_HOLD after fast %.3f slow %.3f" [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 
 source $::env(PROJECT_ROOT)/flow/array_group.tcl

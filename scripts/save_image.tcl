@@ -1,13 +1,12 @@
 # ============================================================================
-# save_image.tcl -- picture of the placed design
+# save_image.tcl -- picture of the routed chip
 # ============================================================================
 
 read_db $::env(IN_DB)
 
-# Cells, SRAMs and pads, without the supply grid
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
-gui::set_display_controls "Misc/Regions" visible true
-
-save_image -resolution 5.0 $::env(IMAGE)
+# Cells, SRAMs, pads and signal wires; the top-metal supply straps would
+# cover the rest
+save_image -resolution 3.0 \
+  -display_option {Layers/TopMetal1 false} \
+  -display_option {Layers/TopMetal2 false} \
+  $::env(IMAGE)

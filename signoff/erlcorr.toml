@@ -111,6 +111,13 @@ from   = ["u_capture.write_gray", "u_capture.read_gray", "u_capture.read_bin[3]"
           "u_spi.write_toggle", "u_spi.read_toggle"]
 reason = "Gray pointers of the sample FIFO and the SPI request toggles, each into a two-stage synchronizer"
 
+# The SPI domain has no free-running clock, so rst_n clears it directly
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_spi.*"]
+reason = "spi_sclk runs only in a transaction; the interface requires rst_n to rise while spi_sclk is low, at least 50 ns before its next rising edge"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "u_regs.clear"]
