@@ -49,7 +49,10 @@ if {[worst_slack -min -corner fast] >= 0 && [worst_slack -min -corner slow] >= 0
   puts [format "ECO no change needed, setup misses left: wns %.3f ns" [worst_slack -max -corner slow]]
   report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/setup_paths.txt
   report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_paths.txt
-  write_db $::env(OUT_DB)
+
+  # The routed database as it came, since extraction drops the router's
+  # patches from the one in memory (8,220 Metal2 area misses in r23)
+  file copy -force $::env(IN_DB) $::env(OUT_DB)
   exit 0
 }
 puts "ECO repairs: antenna nets $antenna_nets"
@@ -148,9 +151,10 @@ check_antennas -report_file $reports/antenna.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
+# Written before extraction, which drops the router's patches
+write_db $::env(OUT_DB)
+
 extract_and_read
 report_slack after
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_paths.txt
-
-write_db $::env(OUT_DB)
