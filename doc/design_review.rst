@@ -12,7 +12,8 @@ across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding below has a failing case and the fix
 now in the specification. The last column names the testbench run
 (``test=NAME`` of the top-level testbench) or flow run that covers it.
-Findings R17 to R20 came from a second reading of the plan.
+Findings R17 to R20 came from a second reading of the plan, and R21
+from the first routed run.
 
 1 Findings
 ==========
@@ -36,9 +37,9 @@ R4     S    RUN = 0 opened the memory window while the   RUN = 0 is a stop reque
 R5     S    Constant receiver levels give D = 0, so      Skip on D = 0. Keep g_i when den_i is below     test=counts, test=floor
             g = 0 becomes a fixed point.                 range. Divider result for 0 defined. Gains
                                                          reset to 1 below a floor.
-R6     S    One -4.5 ns output delay also sets the       -max -4.5 and -min 0 on ctl_* and irq.          func mode timing (not yet run)
+R6     S    One -4.5 ns output delay also sets the       -max -4.5 and -min 0 on ctl_* and irq.          sign-off slack, r23
             hold bound, about -1.4 ns at fast.
-R7     S    IR drop and current density judged at        Workload holds noise high over the solved       power and ir sign-off (not yet run)
+R7     S    IR drop and current density judged at        Workload holds noise high over the solved       power, ir, current density, r23
             average power, about 10 mW under the peak.   frame and prints the peak window.
 R8     M    Power words sign-extended, so 4,608 adds     Powers zero-extended.                           test=counts
             as -3,584.
@@ -47,13 +48,13 @@ R9     M    Gains scale with 2^(-e/2), so outputs        Header carries e and th
 R10    M    Slip count had no legal crossing.            Overflow flag travels in the next FIFO word.    test=walsh
 R11    M    Live writes of FRAME_DUMPS and WALSH_INDEX   Settings shadowed at the frame boundary.        test=counts, test=stop
             ran a frame to wrap or half-updated.         Overrun abandons the solve and flags it.
-R12    M    spi_cs_n idle high would hold the SPI        In test mode every clear follows rst_n.         scan shift simulation (not yet run)
+R12    M    spi_cs_n idle high would hold the SPI        In test mode every clear follows rst_n.         scan flush, r23
             scan chain clear in shift.
 R13    M    Soft reset in any cycle could move out_data  Soft reset reaches the port at a nibble         test=srst_send
             inside the receiver's setup window.          boundary. The divider keeps running.
 R14    M    Asynchronous rst_n during an SRAM write      SRAM-driving registers reset synchronously.     test=window, test=midway
             could move address or enable.
-R15    M    10 pF is above the output pads' Liberty      Outside pins listed under macro_pin with        electrical sign-off (not yet run)
+R15    M    10 pF is above the output pads' Liberty      Outside pins listed under macro_pin with        electrical sign-off, r23
             limit.                                       their reason.
 R16    M    NCELL barely steers the size.                NCELL = 22. Trial synthesis count recorded.     first synthesis run
 R17    S    After a slip the Walsh alignment can be one  Frames are marked ALIGN from a slip until       test=walsh
@@ -66,4 +67,8 @@ R19    M    A skipped solve sent its own counts and e    Header words 6 and 7 ca
             the corrected data was undefined.
 R20    M    A soft reset one cycle after ctl_sync rose   The soft reset starts in cycle 0 of a slot,     test=resets, every run
             made a 7.5 ns sync pulse.                    so control outputs change at slot boundaries.
+R21    S    In scan shift a rising-edge chain head sees  Each clk chain starts at a falling-edge         scan flush, r23
+            the tester's input change 3 ns of tree       register beside its scan input pad.             scan-mode slack, r23
+            later. The hold delay it needs breaks the
+            7.5 ns functional bound of the same path.
 =====  ===  ===========================================  ==============================================  =======================

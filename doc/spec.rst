@@ -675,28 +675,28 @@ wirelength only, because the timing-driven mode aborts on this design.
 The routing tracks of Metal1 to Metal5 are laid on the cells' pin grid
 (0.48 um across, 0.42 um up) before global routing.
 
-11 Placement results
-====================
+11 Results
+==========
 
-The results of run r16 (commit 2abbba8) after repair, at the slow corner
-with ideal clocks, estimated parasitics, 5% derates and 0.225 ns of setup
-uncertainty, are given in the following table.
+The routed chip of run r23 is shown below. It was built by the stages of
+commit 4d75e2a, passed unchanged through the ECO stage of 44e4842 and
+streamed with its seal ring and fill, and the whole sign-off ran on it
+with the configuration of 8711dc4. The main figures are given in the
+following table. Every miss is listed in ``signoff/pending`` and in the
+run record.
 
-=========================  =============
-Figure                     Value
-=========================  =============
-standard cells             51,476
-cell area                  1,047,317 um2
-utilization                0.645
-WNS                        -0.292 ns
-TNS                        -1.146 ns
-hold, fast corner          -0.129 ns
-=========================  =============
+=================================  ==========================================
+Figure                             Value
+=================================  ==========================================
+standard cells after routing       see ``runs/r23.rst``
+utilization, fill left out         0.703
+setup WNS, func, slow corner       -1.430 ns, inside the solver's dot product
+hold, func, every corner           met
+clk skew and insertion delay       1.158 ns and 3.562 ns (scan input registers)
+detailed-route violations          0
+antenna violations                 0
+=================================  ==========================================
 
-The remaining misses lie on one partial product of the gain solver's
-multiplier. The hold misses lie on SRAM data inputs and are repaired
-after the clock tree.
+.. figure:: routed.png
 
-.. figure:: placed.png
-
-   Placed design of run r16.
+   Routed chip of run r23, without the top-metal straps.
