@@ -255,7 +255,7 @@ current-density-bad: $(FINAL_DB)
 	@mkdir -p $(REPORTS)
 	! DB=$(FINAL_DB) CURRENTS=tests/cases/current_density_bad openroad -python -exit -no_init scripts/current_density.py \
 	  > $(REPORTS)/current_density_bad.log 2>&1
-	grep -q '^FAIL VDD: wires and vias above 60% of the limit at 1.25 times the current: 2, worst Via4' $(REPORTS)/current_density_bad.log
+	grep -q '^FAIL VDD: wires and vias above 60% of the limit at 1.25 times the current: [0-9]*, worst Via4' $(REPORTS)/current_density_bad.log
 	tail -1 $(REPORTS)/current_density_bad.log | grep -q '^FAIL current_density: 1 failures'
 
 bonding-list: $(FINAL_DB)

@@ -19,3 +19,7 @@ r17,ace5d1d + clock stage,clock tree,-0.372,-1.550,0.045,,,
 r18,be71879 (RTL ace5d1d),global route (stopped in repair),-3.083,-45.339,-0.078,0,,
 r19,ace5d1d + solver region,repair,-1.734,-24.978,-0.110,,,1044412
 r20,c5cf299 + stages of a947e8e,global route,-0.293,-0.461,0.063,0,,1050304
+r21,c5cf299 + stages of a947e8e,detailed route,,,,0,0,
+r22,r21 database + sign-off of 4d75e2a,whole sign-off (drc stopped),-1.170,-26.37,-0.153,0,0,
+r23,4d75e2a stages + 44e4842 ECO and final + 8711dc4 sign-off,whole sign-off,-1.430,-34.72,-0.155,0,0,1218134
+r24,a1d8efd + 6cbf898,global route (congested after repair),,,,,,
