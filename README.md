@@ -10,7 +10,7 @@ source-synchronous port. It drives the receivers' Walsh sync and noise
 controls and is configured over SPI. The chip is one flat level in IHP
 SG13G2 at 133.3 MHz with 10 SRAMs and a 64-pad ring.
 
-![Placed chip, run r16](doc/placed.png)
+![Routed chip, run r23](doc/routed.png)
 
 The design specification (`doc/spec.rst`) holds the units, the solver
 arithmetic, the floorplan, clocking and power grid; the interface
@@ -20,71 +20,114 @@ in `runs/`.
 
 ## Status
 
-The RTL, the reference model and the top-level testbench are complete,
-and the flow reaches timing repair after placement, with placed setup
-timing within 5% of the 7.5 ns period. The chip is not signed off: clock
-tree, routing, GDS and the full sign-off run are open.
+The chip is routed, filled and streamed with its pad ring, bond pads and
+seal ring, and a whole sign-off run has been made on it. It is **not
+signed off**: setup timing, electrical limits, static drop, supply current
+density, clock skew and metal density still miss, and each miss stands in
+`signoff/pending` with its figure and cause.
+
+RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
+from a report, a review or a failing test. Commits after it change the
+testbench, the flow, the constraints and the sign-off configuration only.
 
 Targets against measured results are given in the following table. Each
-figure names the run and the commit that made it. The RTL of commits
-d1dca5b and later is the same.
+figure names its run; run r23 is described in `runs/`.
 
-| Target                                      | Limit              | Measured                        | Run, commit                  |
-|---------------------------------------------|--------------------|---------------------------------|------------------------------|
-| Testbench in sign-off (10 runs)             | every run passes   | bench 15 of 15 items            | signoff bench, b7698ca       |
-| Solver cycles, 16 iterations and correction | 30,000             | 22,218                          | test=workload, b7698ca       |
-| Dropped samples in the workload             | 0                  | 0                               | test=workload, b7698ca       |
-| Mutants caught                              | 26 of 30, 14 of 20 | 27 of 30, 17 of 20              | signoff mutants, b7698ca     |
-| Line and branch coverage                    | 90%, 90%           | 99.7%, 97.6%                    | signoff coverage, b7698ca    |
-| Logic cells after synthesis                 | about 30,000       | 42,025                          | r00, ce94eda                 |
-| Die side, core-limited                      | square             | 2,510 um (core 1,723.68 um)     | r16, 2abbba8                 |
-| Utilization after placement and repair      | 56% at the start   | 64.5%                           | r16, 2abbba8                 |
-| Placed setup WNS, slow_1p08V_125C           | -0.375 ns          | -0.292 ns (TNS -1.15 ns)        | r16, 2abbba8                 |
-| Placed hold, fast corner, ideal clocks      | 0 ns               | -0.129 ns, before the tree      | r16, 2abbba8                 |
-| Early sign-off on the placed database       | no failing item    | SIGNOFF PARTIAL, no failure     | r16, 2abbba8                 |
-| CI from a clean clone, empty HOME           | 180 min, aim 20    | passed in 9 min 26 s            | .ci/run, b66e7b2             |
+| Target                                        | Limit              | Measured                          | Run, commit                   |
+|-----------------------------------------------|--------------------|-----------------------------------|-------------------------------|
+| Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                      | r23            |
+| Solver cycles, 16 iterations and correction   | 30,000             | 22,218                            | test=workload, a8797d3        |
+| Dropped samples in the workload               | 0                  | 0                                 | test=workload, a8797d3        |
+| Mutants caught                                | 26 of 30, 14 of 20 | 28 of 30, 17 of 20                | signoff mutants, a8797d3      |
+| Line and branch coverage                      | 90%, 90%           | 99.8%, 98.4%                      | signoff coverage, a8797d3     |
+| Gate-level runs, synthesized and final        | every run passes   | 24 of 24 items                    | r23            |
+| Logic cells after synthesis                   | about 30,000       | 42,025                            | r00, ce94eda                  |
+| Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)       | r16, 2abbba8                  |
+| Utilization, final, fill left out             | 56% at the start   | 70.3%                             | r23, 4d75e2a                  |
+| Setup WNS, slow_1p08V_125C, func              | 0 ns               | **-1.430 ns** (77 endpoints, solver)                      | r23            |
+| Hold, all corners, func                       | 0 ns               | +0.110 ns at fast                       | r23            |
+| Scan mode setup and hold                      | 0 ns               | **-0.074 ns** setup, **-0.155 ns** hold                       | r23            |
+| Clock skew, clk, slow corner                  | 0.6 ns             | **1.158 ns**                       | scripts/clock_tree.tcl on r25 |
+| Insertion delay, clk, from the pad            | 3.5 ns             | **3.562 ns**                  | scripts/clock_tree.tcl on r25 |
+| Clock trunks at twice width and spacing       | every trunk wire   | **848 of 1,132** nets tapered                      | scripts/clock_tree.tcl on r25 |
+| Power in the workload's peak window, typical  | none               | 119.7 mW                          | r23                           |
+| Static drop at the workload's peak            | 1.6% per rail      | **VDD 1.712%**, VSS within                         | r23            |
+| Supply current density at 1.25 times the peak | 60% of the LEF's   | **13 VDD wires** over, vias within                         | scripts/current_density.py, r23 |
+| DRC, kit main rules and density               | no marker          | **M2.j, M2Fil.h, M3Fil.h** (13)                        | r23            |
+| LVS                                           | clean              | 24 of 24 items                        | r23            |
+| Antenna, routing rules, opens and shorts      | none               | 0 of each                    | r23            |
+| Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                      | scripts/scan_flush.py, r23    |
+| Control outputs known after reset             | no X or Z          | 12 outputs known                     | scripts/reset_x.py, r23       |
+| Pad sides and order, floorplan and scan       | as specified       | passed                            | scripts/check_floorplan.tcl, r23 |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 9 min 26 s              | .ci/run, b66e7b2              |
 
 ## Test command
 
     make ci
 
-`make ci` runs `signoff run signoff/erlcorr.toml --only lock,design,bench,mutants`,
-then the flow to a legal placement (`make ci-flow`) with the early
-sign-off, the floorplan check and the floorplan check's failing case.
-`.ci/run` installs what it needs and calls it. `make coverage` runs the
-coverage check. `make repair` runs every stage through timing repair.
+`make ci` runs `signoff run signoff/erlcorr.toml --only
+lock,design,bench,mutants,coverage`, then the flow to a legal placement
+(`make ci-flow`) with the early sign-off, the floorplan check and the
+floorplan check's failing case. `.ci/run` installs what it needs and calls
+it.
+
+`make signoff` builds every stage to the filled GDS (`make gds`), runs the
+whole sign-off and then the project's own checks (`make checks`): clock
+skew, insertion delay and trunk widths, supply current density, the
+bonding list, the feed points, the scan flush, the four-state reset
+simulation and the final floorplan check, each with a case that must
+fail. `make views` writes the hand-off views (GDS, LEF, Liberty per
+corner, netlist, SPEF, SDC and the bonding list) into `build/views`.
 
 ## Tools
 
 The project's sign-off is the installed `signoff` command (version 1.6d).
 The flow needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-its built-in slang reader, Verilator, KLayout and the IHP SG13G2 kit in
-`$PDK_ROOT`. `build/` holds every result and is never committed; every
-stage is rebuilt from the committed files.
+its built-in slang reader, Verilator, Icarus, KLayout with its Python
+module and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result
+and is never committed; every stage is rebuilt from the committed files.
 
 ## Open items
 
-- Clock tree, routing, antenna repair, GDS with seal ring and fill, the
-  full sign-off run in both modes, power and IR drop, the bonding list,
-  and the project scripts for skew, insertion delay, current density,
-  trunk widths, scan shift and the four-state reset simulation. RTL
-  freeze is not declared.
-- Hold at the fast corner misses by 0.129 ns on SRAM data inputs with
-  ideal clocks; hold repair follows the clock tree.
-- The logic is 1.4 times the planned 30,000 cells, mostly in the gain
-  solver (run r00). NCELL stays at 22.
-- Output pads exceed their Liberty slew limit at the 10 pF board load.
-  Their outside pins are listed under `[[timing.macro_pin]]`, which only a
-  full sign-off run judges.
-- Six mutants survive (run of b7698ca). Three change no output (the
-  floor compare's bit 5, the divider's count after a clear, the
-  frame-boundary flag's reset). Two are not visible at the pins within
-  the specified timing (an 18-cycle soft reset cut to one cycle, a drain
-  started four cycles late). The sixth, bit 1 of the scale unit's
-  registered width select stuck at 0, came with the registered scale
-  settings and has no test yet.
-- Not tested: a reset in each cycle of a table write (review finding
-  R14), WALSH_STEP values other than 16, BLANK_DUMPS clamping and zero
-  settings, SPI transactions longer than 48 clocks.
+The whole sign-off of run r23 ended `SIGNOFF FAIL` before its open
+items were listed; with `signoff/pending` in place the same failures
+stand as open items. Each has its figure and cause in `signoff/pending`
+and in `runs/r23.rst`:
+
+- Setup at the slow corner misses by 1.430 ns on 77 endpoints, all in the
+  solver's dot-product unit and the multiplexers that feed it. Weak gates
+  drive 0.2 pF nets there once routed, 1 ns worse than the estimates
+  before detailed routing. Scan mode misses setup by 0.074 ns (scan_en at
+  the falling-edge rx_clk registers) and hold by 0.155 ns (rx_data[20]).
+- Electrical limits: test_mode's pad net is unbuffered, window data
+  registers drive all ten SRAMs, SRAM pins pass their typical and fast
+  limits, and four gated clock roots have 16 loads.
+- Clocks: the six falling-edge scan input registers arrive 0.7 ns after
+  the other registers and set clk skew (1.158 ns) and insertion delay
+  (3.562 ns); the rx_clk port registers spread 0.685 ns against 0.675 ns;
+  two clock pins see 257 ps of slew. The router tapers the trunk rule to
+  the default width at pin access on 848 trunk nets.
+- Static drop on VDD is 1.712% against 1.6%, and 13 VDD wires exceed 60%
+  of the LEF's current limit at 1.25 times the peak (worst a Metal5
+  stripe end at the core ring, 1.29 of the derated limit).
+- Metal2 density misses its global 35% and its 25% in nine 800 um
+  windows, and Metal3 in three, because the pad ring and the SRAMs take no
+  fill on those layers.
+- The fixes of commits a1d8efd to 8711dc4 (test_mode buffered, clock
+  fanout split, 20% repair margins, 7 um top-metal straps) have no routed
+  result yet: run r24 with them stopped in global routing on congestion
+  from a scan-hold margin that has since been taken back, and its rerun
+  had not reached detailed routing.
+- The ECO stage passes a routed database through when it has no hold or
+  antenna miss. Started afresh on a routed database, the router took the
+  old wires as violations and did not converge (r21), so a changed
+  database has not yet been routed by it.
 - The lock check reports N/A in a checkout that has no sibling folder
   with the locked limits.
+- Five mutants survive in r23 (28 of 30 and 17 of 20 caught): the
+  divider's count after a clear (15), the floor compare's bit 5 (25), the
+  soft-reset pulse length (93), the frame-boundary flag's reset (95) and
+  the drain start (104). Working through each with the testbench found no
+  pin-level test within the specified timing that sees them; 25 is
+  logically equivalent, and 104 moves only the frame output's start,
+  whose latency the interface leaves free.
