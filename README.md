@@ -59,7 +59,7 @@ figure names its run; run r23 is described in `runs/`.
 | Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                      | scripts/scan_flush.py, r23    |
 | Control outputs known after reset             | no X or Z          | 12 outputs known                     | scripts/reset_x.py, r23       |
 | Pad sides and order, floorplan and scan       | as specified       | passed                            | scripts/check_floorplan.tcl, r23 |
-| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 9 min 26 s              | .ci/run, b66e7b2              |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 9 min 24 s              | .ci/run, 51222f4              |
 
 ## Test command
 
