@@ -688,7 +688,7 @@ run record.
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-standard cells after routing       see ``runs/r23.rst``
+standard cells after routing       58,572 placed, fill left out
 utilization, fill left out         0.703
 setup WNS, func, slow corner       -1.430 ns, inside the solver's dot product
 hold, func, every corner           met

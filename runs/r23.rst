@@ -32,7 +32,7 @@ and the second run's routing check passed.
 =============  ======  ================================================================
 Check          Result  Figure or first item
 =============  ======  ================================================================
-placement      pass    3 of 3
+placement      pass    3 of 3, 58,572 cells, utilisation 70.3%
 routing        pass    6 of 6
 antenna        pass    1 of 1
 grid, macros   pass    11 of 11 each
@@ -41,7 +41,7 @@ equiv          pass    6 of 6, with scan_en and test_mode held at 0
 bench          pass    17 of 17
 gatesim        pass    24 of 24
 coverage       pass    3 of 3
-power          pass    5 of 5
+power          pass    119.7 mW in the peak window (clock tree 48.3 mW)
 sdc            pass    24 of 24
 constrained    pass    19 of 19
 exceptions     pass    3 of 3
