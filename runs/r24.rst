@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r24.rst -- fixes of r22 to global route, congested
+.. r24.rst -- fixes of r22 to global route
 .. ==========================================================================
 
-r24: fixes of r22 to global route, congested
-============================================
+r24: fixes of r22 to global route
+=================================
 
 r24 ran the flow of a1d8efd with the pad grid of 6cbf898 from the power
 grid to global routing: test_mode freed during repair, clock nets over
@@ -29,8 +29,20 @@ the incremental route after repair stopped after 50 minutes:
 
    [ERROR GRT-0116] Global routing finished with congestion.
 
-The scan-mode hold margin is back at 0.10 ns (8711dc4). The run was then
-started again from the scan-mode hold stage with the other fixes kept;
-it had not reached detailed routing when this record was written, so
-none of the fixes of a1d8efd and 6cbf898 has a routed or signed-off
-result yet.
+The scan-mode hold margin is back at 0.10 ns (8711dc4). Started again
+from the scan-mode hold stage with the other fixes kept (175 hold buffers
+there, as in r23), the flow of 8711dc4 routed globally with no overflow
+(18.5% of the capacity) and left no antenna violation:
+
+=====================================  ==========  ==========
+Figure at global route                 r23         r24
+=====================================  ==========  ==========
+WNS, slow corner, estimated (ns)       -0.293      -0.427
+TNS (ns)                               -0.461      -7.898
+hold after fill, fast (ns)             +0.037      -0.035
+overflow                               0           0
+=====================================  ==========  ==========
+
+Detailed routing of this database had started but not finished when this
+record was written, so none of the fixes of a1d8efd and 6cbf898 has a
+routed or signed-off result yet.
