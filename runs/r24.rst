@@ -37,9 +37,9 @@ there, as in r23), the flow of 8711dc4 routed globally with no overflow
 =====================================  ==========  ==========
 Figure at global route                 r23         r24
 =====================================  ==========  ==========
-WNS, slow corner, estimated (ns)       -0.246      -0.427
-TNS (ns)                               -1.018      -7.898
-hold after fill, fast (ns)             +0.026      -0.035
+WNS, slow corner, estimated (ns)       -0.204      -0.427
+TNS (ns)                               -0.319      -7.898
+hold after fill, fast (ns)             +0.015      -0.035
 overflow                               0           0
 =====================================  ==========  ==========
 
