@@ -72,5 +72,13 @@ The worst setup path starts at the solver's iteration counter and ends at
 an operand register of the dot-product unit. The clk skew and insertion
 figures are set by the six falling-edge scan input registers at the west
 pads (3.56 ns); the other registers lie between 2.40 and about 3.0 ns.
-Not judged in this record: whatever the drc, lvs, rtl and mutants checks
-report is in ``signoff/pending`` and the README as the run gave it.
+The same run without the ECO's patch loss also passed lvs (24 of 24),
+rtl (6 of 6), mutants (28 of 30 and 17 of 20) and goals, and failed drc
+only on metal density: M2.j (global Metal2 below 35%), M2Fil.h in 9
+windows and M3Fil.h in 3; the bond pads' Pad.fR markers were noted and
+not counted. Repeated with ``signoff/pending`` in place and the recorded
+figures of ``runs/signoff.csv``, the whole run ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN erlcorr (not signed off): 25 passed; open: ir, drc, slack, clocks, electrical

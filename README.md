@@ -89,10 +89,10 @@ and is never committed; every stage is rebuilt from the committed files.
 
 ## Open items
 
-The whole sign-off of run r23 ended `SIGNOFF FAIL` before its open
-items were listed; with `signoff/pending` in place the same failures
-stand as open items. Each has its figure and cause in `signoff/pending`
-and in `runs/r23.rst`:
+The whole sign-off of run r23, repeated with `signoff/pending` in place,
+ends `SIGNOFF OPEN`: 25 checks pass, and ir, drc, slack, clocks and
+electrical are open. Each open item has its figure and cause in
+`signoff/pending` and in `runs/r23.rst`:
 
 - Setup at the slow corner misses by 1.430 ns on 77 endpoints, all in the
   solver's dot-product unit and the multiplexers that feed it. Weak gates
