@@ -33,33 +33,33 @@ testbench, the flow, the constraints and the sign-off configuration only.
 Targets against measured results are given in the following table. Each
 figure names its run; run r23 is described in `runs/`.
 
-| Target                                        | Limit              | Measured                          | Run, commit                   |
-|-----------------------------------------------|--------------------|-----------------------------------|-------------------------------|
-| Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                      | r23            |
-| Solver cycles, 16 iterations and correction   | 30,000             | 22,218                            | test=workload, a8797d3        |
-| Dropped samples in the workload               | 0                  | 0                                 | test=workload, a8797d3        |
-| Mutants caught                                | 26 of 30, 14 of 20 | 28 of 30, 17 of 20                | signoff mutants, a8797d3      |
-| Line and branch coverage                      | 90%, 90%           | 99.8%, 98.4%                      | signoff coverage, a8797d3     |
-| Gate-level runs, synthesized and final        | every run passes   | 24 of 24 items                    | r23            |
-| Logic cells after synthesis                   | about 30,000       | 42,025                            | r00, ce94eda                  |
-| Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)       | r16, 2abbba8                  |
-| Utilization, final, fill left out             | 56% at the start   | 70.3%                             | r23, 4d75e2a                  |
-| Setup WNS, slow_1p08V_125C, func              | 0 ns               | **-1.430 ns** (77 endpoints, solver)                      | r23            |
-| Hold, all corners, func                       | 0 ns               | +0.110 ns at fast                       | r23            |
-| Scan mode setup and hold                      | 0 ns               | **-0.074 ns** setup, **-0.155 ns** hold                       | r23            |
-| Clock skew, clk, slow corner                  | 0.6 ns             | **1.158 ns**                       | scripts/clock_tree.tcl on r25 |
-| Insertion delay, clk, from the pad            | 3.5 ns             | **3.562 ns**                  | scripts/clock_tree.tcl on r25 |
-| Clock trunks at twice width and spacing       | every trunk wire   | **848 of 1,132** nets tapered                      | scripts/clock_tree.tcl on r25 |
-| Power in the workload's peak window, typical  | none               | 119.7 mW                          | r23                           |
-| Static drop at the workload's peak            | 1.6% per rail      | **VDD 1.712%**, VSS within                         | r23            |
-| Supply current density at 1.25 times the peak | 60% of the LEF's   | **13 VDD wires** over, vias within                         | scripts/current_density.py, r23 |
-| DRC, kit main rules and density               | no marker          | **M2.j, M2Fil.h, M3Fil.h** (13)                        | r23            |
-| LVS                                           | clean              | 24 of 24 items                        | r23            |
-| Antenna, routing rules, opens and shorts      | none               | 0 of each                    | r23            |
-| Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                      | scripts/scan_flush.py, r23    |
-| Control outputs known after reset             | no X or Z          | 12 outputs known                     | scripts/reset_x.py, r23       |
-| Pad sides and order, floorplan and scan       | as specified       | passed                            | scripts/check_floorplan.tcl, r23 |
-| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 9 min 24 s              | .ci/run, 51222f4              |
+| Target                                        | Limit              | Measured                                | Run, commit                      |
+|-----------------------------------------------|--------------------|-----------------------------------------|----------------------------------|
+| Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                          | r23                              |
+| Solver cycles, 16 iterations and correction   | 30,000             | 22,218                                  | test=workload, a8797d3           |
+| Dropped samples in the workload               | 0                  | 0                                       | test=workload, a8797d3           |
+| Mutants caught                                | 26 of 30, 14 of 20 | 28 of 30, 17 of 20                      | signoff mutants, a8797d3         |
+| Line and branch coverage                      | 90%, 90%           | 99.8%, 98.4%                            | signoff coverage, a8797d3        |
+| Gate-level runs, synthesized and final        | every run passes   | 24 of 24 items                          | r23                              |
+| Logic cells after synthesis                   | about 30,000       | 42,025                                  | r00, ce94eda                     |
+| Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)             | r16, 2abbba8                     |
+| Utilization, final, fill left out             | 56% at the start   | 70.3%                                   | r23, 4d75e2a                     |
+| Setup WNS, slow_1p08V_125C, func              | 0 ns               | **-1.430 ns** (77 endpoints, solver)    | r23                              |
+| Hold, all corners, func                       | 0 ns               | +0.110 ns at fast                       | r23                              |
+| Scan mode setup and hold                      | 0 ns               | **-0.074 ns** setup, **-0.155 ns** hold | r23                              |
+| Clock skew, clk, slow corner                  | 0.6 ns             | **1.158 ns**                            | scripts/clock_tree.tcl, r23      |
+| Insertion delay, clk, from the pad            | 3.5 ns             | **3.562 ns**                            | scripts/clock_tree.tcl, r23      |
+| Clock trunks at twice width and spacing       | every trunk wire   | **848 of 1,132** nets tapered           | scripts/clock_tree.tcl, r23      |
+| Power in the workload's peak window, typical  | none               | 119.7 mW                                | r23                              |
+| Static drop at the workload's peak            | 1.6% per rail      | **VDD 1.712%**, VSS within              | r23                              |
+| Supply current density at 1.25 times the peak | 60% of the LEF's   | **13 VDD wires** over, vias within      | scripts/current_density.py, r23  |
+| DRC, kit main rules and density               | no marker          | **M2.j, M2Fil.h, M3Fil.h** (13)         | r23                              |
+| LVS                                           | clean              | 24 of 24 items                          | r23                              |
+| Antenna, routing rules, opens and shorts      | none               | 0 of each                               | r23                              |
+| Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                  | scripts/scan_flush.py, r23       |
+| Control outputs known after reset             | no X or Z          | 12 outputs known                        | scripts/reset_x.py, r23          |
+| Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r23 |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 9 min 24 s                    | .ci/run, 51222f4                 |
 
 ## Test command
 
