@@ -115,9 +115,10 @@ electrical are open. Each open item has its figure and cause in
   fill on those layers.
 - The fixes of commits a1d8efd to 8711dc4 (test_mode buffered, clock
   fanout split, 20% repair margins, 7 um top-metal straps) have no routed
-  result yet: run r24 with them stopped in global routing on congestion
-  from a scan-hold margin that has since been taken back, and its rerun
-  had not reached detailed routing.
+  result yet. Run r24 with them first stopped in global routing on
+  congestion from a scan-hold margin that has since been taken back; run
+  again, it routed globally with no overflow (WNS -0.427 ns estimated) and
+  was in detailed routing at landing.
 - The ECO stage passes a routed database through when it has no hold or
   antenna miss. Started afresh on a routed database, the router took the
   old wires as violations and did not converge (r21), so a changed
