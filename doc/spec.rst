@@ -678,25 +678,25 @@ The routing tracks of Metal1 to Metal5 are laid on the cells' pin grid
 11 Results
 ==========
 
-The routed chip of run r23 is shown below. It was built by the stages of
-commit 4d75e2a, passed unchanged through the ECO stage of 44e4842 and
-streamed with its seal ring and fill, and the whole sign-off ran on it
-with the configuration of 8711dc4. The main figures are given in the
-following table. Every miss is listed in ``signoff/pending`` and in the
-run record.
+The routed chip of run r24 is shown below. It was built by the stages of
+commit 8711dc4, passed unchanged through the ECO stage and streamed with
+its seal ring and fill, and the whole sign-off ran on it with the
+configuration of 2fbc4cb. The main figures are given in the following
+table. Every miss is listed in ``signoff/pending`` and in the run record.
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-standard cells after routing       58,572 placed, fill left out
+standard cells after routing       58,634 placed, fill left out
 utilization, fill left out         0.703
-setup WNS, func, slow corner       -1.430 ns, inside the solver's dot product
-hold, func, every corner           met
-clk skew and insertion delay       1.158 ns and 3.562 ns (scan input registers)
+setup WNS, func, slow corner       -1.330 ns, inside the solver's dot product
+hold, func, every corner           met, +0.094 ns at fast
+clk skew and insertion delay       1.156 ns and 3.573 ns (scan input registers)
+VDD static drop                    1.632%
 detailed-route violations          0
 antenna violations                 0
 =================================  ==========================================
 
 .. figure:: routed.png
 
-   Routed chip of run r23, without the top-metal straps.
+   Routed chip of run r24, without the top-metal straps.

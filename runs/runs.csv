@@ -23,4 +23,4 @@ r21,c5cf299 + stages of a947e8e,detailed route,,,,0,0,
 r22,r21 database + sign-off of 4d75e2a,whole sign-off (drc stopped),-1.170,-26.37,-0.153,0,0,
 r23,4d75e2a stages + 44e4842 ECO and final + 8711dc4 sign-off,whole sign-off,-1.430,-34.72,-0.155,0,0,1218134
 r24,a1d8efd + 6cbf898,global route (congested after repair),,,,,,
-r24b,8711dc4,global route,-0.427,-7.898,-0.035,0,,
+r24b,8711dc4 stages + 2fbc4cb sign-off,whole sign-off,-1.330,-21.09,-0.125,0,0,1219944

@@ -10,7 +10,7 @@ source-synchronous port. It drives the receivers' Walsh sync and noise
 controls and is configured over SPI. The chip is one flat level in IHP
 SG13G2 at 133.3 MHz with 10 SRAMs and a 64-pad ring.
 
-![Routed chip, run r23](doc/routed.png)
+![Routed chip, run r24](doc/routed.png)
 
 The design specification (`doc/spec.rst`) holds the units, the solver
 arithmetic, the floorplan, clocking and power grid; the interface
@@ -31,34 +31,36 @@ from a report, a review or a failing test. Commits after it change the
 testbench, the flow, the constraints and the sign-off configuration only.
 
 Targets against measured results are given in the following table. Each
-figure names its run; run r23 is described in `runs/`.
+figure names its run. Run r24 is the committed flow (stages of 8711dc4,
+sign-off configuration of 2fbc4cb); r23 is the run before it. Both are
+described in `runs/`.
 
 | Target                                        | Limit              | Measured                                | Run, commit                      |
 |-----------------------------------------------|--------------------|-----------------------------------------|----------------------------------|
-| Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                          | r23                              |
+| Testbench in sign-off (12 runs) | every run passes | 17 of 17 items | r24 |
 | Solver cycles, 16 iterations and correction   | 30,000             | 22,218                                  | test=workload, a8797d3           |
 | Dropped samples in the workload               | 0                  | 0                                       | test=workload, a8797d3           |
-| Mutants caught                                | 26 of 30, 14 of 20 | 28 of 30, 17 of 20                      | signoff mutants, a8797d3         |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | r24 |
 | Line and branch coverage                      | 90%, 90%           | 99.8%, 98.4%                            | signoff coverage, a8797d3        |
-| Gate-level runs, synthesized and final        | every run passes   | 24 of 24 items                          | r23                              |
+| Gate-level runs, synthesized and final | every run passes | 24 of 24 items | r24 |
 | Logic cells after synthesis                   | about 30,000       | 42,025                                  | r00, ce94eda                     |
 | Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)             | r16, 2abbba8                     |
-| Utilization, final, fill left out             | 56% at the start   | 70.3%                                   | r23, 4d75e2a                     |
-| Setup WNS, slow_1p08V_125C, func              | 0 ns               | **-1.430 ns** (77 endpoints, solver)    | r23                              |
-| Hold, all corners, func                       | 0 ns               | +0.110 ns at fast                       | r23                              |
-| Scan mode setup and hold                      | 0 ns               | **-0.074 ns** setup, **-0.155 ns** hold | r23                              |
-| Clock skew, clk, slow corner                  | 0.6 ns             | **1.158 ns**                            | scripts/clock_tree.tcl, r23      |
-| Insertion delay, clk, from the pad            | 3.5 ns             | **3.562 ns**                            | scripts/clock_tree.tcl, r23      |
-| Clock trunks at twice width and spacing       | every trunk wire   | **848 of 1,132** nets tapered           | scripts/clock_tree.tcl, r23      |
-| Power in the workload's peak window, typical  | none               | 119.7 mW                                | r23                              |
-| Static drop at the workload's peak            | 1.6% per rail      | **VDD 1.712%**, VSS within              | r23                              |
-| Supply current density at 1.25 times the peak | 60% of the LEF's   | **13 VDD wires** over, vias within      | scripts/current_density.py, r23  |
-| DRC, kit main rules and density               | no marker          | **M2.j, M2Fil.h, M3Fil.h** (13)         | r23                              |
-| LVS                                           | clean              | 24 of 24 items                          | r23                              |
-| Antenna, routing rules, opens and shorts      | none               | 0 of each                               | r23                              |
-| Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                  | scripts/scan_flush.py, r23       |
-| Control outputs known after reset             | no X or Z          | 12 outputs known                        | scripts/reset_x.py, r23          |
-| Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r23 |
+| Utilization, final, fill left out | 56% at the start | 70.3% | r24 |
+| Setup WNS, slow_1p08V_125C, func | 0 ns | **-1.330 ns** (57 endpoints, solver) | r24 |
+| Hold, all corners, func | 0 ns | +0.094 ns at fast | r24 |
+| Scan mode setup and hold | 0 ns | +0.436 ns setup, **-0.125 ns** hold | r24 |
+| Clock skew, clk, slow corner | 0.6 ns | **1.156 ns** | scripts/clock_tree.tcl, r24 |
+| Insertion delay, clk, from the pad | 3.5 ns | **3.573 ns** | scripts/clock_tree.tcl, r24 |
+| Clock trunks at twice width and spacing | every trunk wire | **854 of 1,132** nets tapered | scripts/clock_tree.tcl, r24 |
+| Power in the workload's peak window, typical | none | 119.6 mW | r24 |
+| Static drop at the workload's peak | 1.6% per rail | **VDD 1.632%**, VSS within | r24 |
+| Supply current density at 1.25 times the peak | 60% of the LEF's | **7 VDD, 2 VSS** segments over | scripts/current_density.py, r24 |
+| DRC, kit main rules and density | no marker | **M2.j, M2Fil.h, M3Fil.h** (13) | r24 |
+| LVS | clean | 24 of 24 items | r24 |
+| Antenna, routing rules, opens and shorts | none | 0 of each | r24 |
+| Scan flush through all eight chains | every bit | 8 chains, 0 wrong bits | scripts/scan_flush.py, r24 |
+| Control outputs known after reset | no X or Z | 12 outputs known | scripts/reset_x.py, r24 |
+| Pad sides and order, floorplan and scan | as specified | passed | scripts/check_floorplan.tcl, r24 |
 | CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 9 min 24 s                    | .ci/run, 51222f4                 |
 
 ## Test command
@@ -89,43 +91,42 @@ and is never committed; every stage is rebuilt from the committed files.
 
 ## Open items
 
-The whole sign-off of run r23, repeated with `signoff/pending` in place,
-ends `SIGNOFF OPEN`: 25 checks pass, and ir, drc, slack, clocks and
-electrical are open. Each open item has its figure and cause in
-`signoff/pending` and in `runs/r23.rst`:
+The whole sign-off of run r24 passes 24 checks, and ir, drc, clocks and
+electrical are open. It ended `SIGNOFF FAIL` only on a pending row of
+r23 (scan-mode setup) that r24 meets; that row is gone, and the run was
+not repeated without it. Run r23, repeated with its pending rows, ended
+`SIGNOFF OPEN` with 25 checks passed. Each open item has its figure and
+cause in `signoff/pending` and in `runs/r24.rst`:
 
-- Setup at the slow corner misses by 1.430 ns on 77 endpoints, all in the
+- Setup at the slow corner misses by 1.330 ns on 57 endpoints, all in the
   solver's dot-product unit and the multiplexers that feed it. Weak gates
-  drive 0.2 pF nets there once routed, 1 ns worse than the estimates
-  before detailed routing. Scan mode misses setup by 0.074 ns (scan_en at
-  the falling-edge rx_clk registers) and hold by 0.155 ns (rx_data[20]).
-- Electrical limits: test_mode's pad net is unbuffered, window data
-  registers drive all ten SRAMs, SRAM pins pass their typical and fast
-  limits, and four gated clock roots have 16 loads.
+  drive 0.2 pF nets there once routed, about 1 ns worse than the
+  estimates before detailed routing. Scan capture misses hold by 0.125 ns
+  on rx_data[20].
+- Electrical limits: long nets from weak drivers, the frame buffer's SRAM
+  outputs and the bank SRAMs' address pins at typical and fast, and four
+  gated clock roots of the array with 16 loads that the clock stage's
+  fanout split did not reach.
 - Clocks: the six falling-edge scan input registers arrive 0.7 ns after
-  the other registers and set clk skew (1.158 ns) and insertion delay
-  (3.562 ns); the rx_clk port registers spread 0.685 ns against 0.675 ns;
-  two clock pins see 257 ps of slew. The router tapers the trunk rule to
-  the default width at pin access on 848 trunk nets.
-- Static drop on VDD is 1.712% against 1.6%, and 13 VDD wires exceed 60%
-  of the LEF's current limit at 1.25 times the peak (worst a Metal5
-  stripe end at the core ring, 1.29 of the derated limit).
+  the other registers and set clk skew (1.156 ns) and insertion delay
+  (3.573 ns); the rx_clk port registers spread 0.691 ns against 0.675 ns;
+  two clock pins see 244 ps of slew. The router tapers the trunk rule to
+  the default width at pin access on 854 trunk nets.
+- Static drop on VDD is 1.632% against 1.6% with 7 um top-metal straps,
+  so the rest lies below the straps. At 1.25 times the peak, 7 VDD
+  segments exceed 60% of the LEF's current limit (worst a buffer's Metal1
+  supply pin, 1.36, and the Metal5 stripe ends at the core ring, 1.26) and
+  2 VSS segments at one cell's pin reach it (1.00).
 - Metal2 density misses its global 35% and its 25% in nine 800 um
   windows, and Metal3 in three, because the pad ring and the SRAMs take no
   fill on those layers.
-- The fixes of commits a1d8efd to 8711dc4 (test_mode buffered, clock
-  fanout split, 20% repair margins, 7 um top-metal straps) have no routed
-  result yet. Run r24 with them first stopped in global routing on
-  congestion from a scan-hold margin that has since been taken back; run
-  again, it routed globally with no overflow (WNS -0.427 ns estimated) and
-  was in detailed routing at landing.
 - The ECO stage passes a routed database through when it has no hold or
   antenna miss. Started afresh on a routed database, the router took the
   old wires as violations and did not converge (r21), so a changed
   database has not yet been routed by it.
 - The lock check reports N/A in a checkout that has no sibling folder
   with the locked limits.
-- Five mutants survive in r23 (28 of 30 and 17 of 20 caught): the
+- Five mutants survive in r23 and r24 (28 of 30 and 17 of 20 caught): the
   divider's count after a clear (15), the floor compare's bit 5 (25), the
   soft-reset pulse length (93), the frame-boundary flag's reset (95) and
   the drain start (104). Working through each with the testbench found no
