@@ -91,8 +91,8 @@ and is never committed; every stage is rebuilt from the committed files.
 
 ## Open items
 
-The whole sign-off of run r24 passes 24 checks, and ir, drc, clocks and
-electrical are open. It ended `SIGNOFF FAIL` only on a pending row of
+The whole sign-off of run r24 passes 24 checks, and ir, drc, slack, clocks
+and electrical are open. It ended `SIGNOFF FAIL` only on a pending row of
 r23 (scan-mode setup) that r24 meets; that row is gone, and the run was
 not repeated without it. Run r23, repeated with its pending rows, ended
 `SIGNOFF OPEN` with 25 checks passed. Each open item has its figure and
