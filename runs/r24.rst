@@ -54,8 +54,13 @@ configuration of 2fbc4cb:
    SIGNOFF FAIL erlcorr (not signed off): 24 passed; failed: slack; open: ir, drc, clocks, electrical
 
 The one failure is the pending row of r23 for scan-mode setup, which r24
-meets (+0.436 ns), so nothing failed under it. ``signoff/pending`` now
-holds r24's figures without that row; the run was not repeated with it.
+meets (+0.436 ns), so nothing failed under it. With ``signoff/pending``
+holding r24's rows and ``runs/signoff.csv`` its figures, the whole run
+was repeated on the same database:
+
+.. code-block:: text
+
+   SIGNOFF OPEN erlcorr (not signed off): 25 passed; open: ir, drc, slack, clocks, electrical
 
 =====================================  ==============  ==============
 Figure                                 r23             r24

@@ -91,11 +91,9 @@ and is never committed; every stage is rebuilt from the committed files.
 
 ## Open items
 
-The whole sign-off of run r24 passes 24 checks, and ir, drc, slack, clocks
-and electrical are open. It ended `SIGNOFF FAIL` only on a pending row of
-r23 (scan-mode setup) that r24 meets; that row is gone, and the run was
-not repeated without it. Run r23, repeated with its pending rows, ended
-`SIGNOFF OPEN` with 25 checks passed. Each open item has its figure and
+The whole sign-off of run r24, repeated with its own pending rows and
+recorded figures, ends `SIGNOFF OPEN`: 25 checks pass, and ir, drc,
+slack, clocks and electrical are open. Each open item has its figure and
 cause in `signoff/pending` and in `runs/r24.rst`:
 
 - Setup at the slow corner misses by 1.330 ns on 57 endpoints, all in the
