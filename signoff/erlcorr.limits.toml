@@ -152,3 +152,14 @@ max    = 0
 [[goal]]
 figure = "bench_solver_cycles"
 max    = 30000
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# Square die at 56% starting utilization of the frozen netlist: core
+# 1,723.68 um (57 x 30.24 um), pad ring, bond pads and seal ring give a
+# 2,510 um side
+[[goal]]
+figure = "die_area_um2"
+max    = 6300100
