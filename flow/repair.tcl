@@ -12,6 +12,35 @@ estimate_parasitics -placement
 set_max_fanout 8 [current_design]
 
 # ----------------------------------------------------------------------------
+# SRAM outputs
+# ----------------------------------------------------------------------------
+
+# The single-port SRAMs' outputs fan out to the solver and the output port,
+# and the frame buffer's saw 105 fF against its 64 fF limit (r24). Each gets
+# a buffer at its pin. The banks' outputs each drive one register beside the
+# pin, with 0.1 ns or less of setup slack (r24), so they are left as they are.
+set block [ord::get_db_block]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { lappend loads [string map {\\ ""} "[[$load getInst] getName]/[[$load getMTerm] getName]"] }
+    }
+    if {![llength $loads]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sram_buffers
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name sram_out_$sram_buffers -net_name sram_out_net_$sram_buffers
+  }
+}
+puts "REPAIR SRAM output buffers $sram_buffers"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -27,7 +56,6 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 # repair_timing strings dozens of rebuffer cells in a row on some side
 # paths (47 on one path of 0.12 ns each). Every rebuffer driven by another
 # goes, then sizing alone repairs what is left.
-set block [ord::get_db_block]
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} continue

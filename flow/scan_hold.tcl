@@ -16,10 +16,14 @@ set_propagated_clock [all_clocks]
 set_max_fanout 8 [current_design]
 estimate_parasitics -placement
 
+# The receiver inputs into the rx_clk capture registers, driven by the
+# tester against clk, lost 0.225 ns of hold in routing (+0.100 ns at this
+# stage, -0.125 ns in sign-off, r24). They get a margin of their own for
+# the repair, since 0.25 ns on every shift path put 8,730 buffers on the
+# chains and congested global routing (r24).
+set_clock_uncertainty -hold 0.30 -from [get_clocks clk] -to [get_clocks rx_clk]
+
 puts [format "SCAN_HOLD before fast %.3f slow %.3f" [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
-# A margin of 0.25 ns, for the four receiver inputs that missed this hold
-# by up to 0.15 ns once routed (r22, r23), put 8,730 buffers on the shift
-# paths and left global routing congested (r24)
 repair_timing -hold -hold_margin 0.10 -max_utilization 80
 puts [format "SCAN_HOLD after fast %.3f slow %.3f" [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 

@@ -18,12 +18,15 @@ proc read_physical_views {} {
   foreach macro $macros { read_lef $kit/sg13g2_sram/lef/$macro.lef }
 }
 
-# Slow corner first: it is the one repaired and reported
+# Slow corner first: it is the one repaired and reported. The typical
+# corner is loaded for its slew limits, which the bank SRAMs' address pins
+# missed with only slow and fast loaded (r24).
 proc read_timing_views {} {
   global kit macros
-  define_corners slow fast
+  define_corners slow typ fast
   set files {
     slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C   sg13g2_io_typ_1p2V_3p3V_25C    typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
   }
   dict for {corner names} $files {
