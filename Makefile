@@ -201,17 +201,27 @@ check-floorplan-bad: $(SIGNOFF_DB)
 
 VIEWS_OUT := $(BUILD)/views
 
-views: $(STAGES)/final.odb $(STAGES)/final.gds bonding-list
-	@mkdir -p $(VIEWS_OUT)
+views: $(STAGES)/final.odb $(STAGES)/final.gds bonding-list power-report
+	@mkdir -p $(VIEWS_OUT)/reports
 	for corner in slow typ fast; do \
 	  IN_DB=$(STAGES)/final.odb CORNER=$$corner OUT_DIR=$(VIEWS_OUT) \
 	    $(OPENROAD) flow/handoff.tcl > $(REPORTS)/handoff_$$corner.log 2>&1 \
 	    || { tail -20 $(REPORTS)/handoff_$$corner.log; exit 1; }; \
 	done
+	IN_DB=$(STAGES)/final.odb CORNER=typ MODE=scan OUT_DIR=$(VIEWS_OUT) \
+	  $(OPENROAD) flow/handoff.tcl > $(REPORTS)/handoff_scan.log 2>&1 \
+	  || { tail -20 $(REPORTS)/handoff_scan.log; exit 1; }
 	cp $(STAGES)/final.gds $(VIEWS_OUT)/erlcorr.gds
-	cp $(STAGES)/final.v $(VIEWS_OUT)/erlcorr.v
-	cp constraints/func.sdc constraints/scan.sdc constraints/crossings.sdc $(VIEWS_OUT)/
 	cp $(REPORTS)/bonding_list.csv $(VIEWS_OUT)/
+	cp $(REPORTS)/power.rpt $(VIEWS_OUT)/reports/
+	cp $(FULL_RUN)/ir/VDD.log $(FULL_RUN)/ir/VSS.log $(FULL_RUN)/ir/*.voltage.csv $(FULL_RUN)/ir/*.current.csv \
+	  $(VIEWS_OUT)/reports/
+	-DB=$(STAGES)/final.odb CURRENTS=$(FULL_RUN)/ir openroad -python -exit -no_init scripts/current_density.py \
+	  > $(VIEWS_OUT)/reports/current_density.rpt 2>&1
+	tail -1 $(VIEWS_OUT)/reports/current_density.rpt | grep '^\(PASS\|FAIL\) current_density:'
+	cd $(VIEWS_OUT) && ls -1 erlcorr.gds erlcorr.lef erlcorr_{slow,typ,fast}.lib erlcorr.v erlcorr_physical.v \
+	  erlcorr_{slow,typ,fast}.spef erlcorr_func.sdc erlcorr_scan.sdc bonding_list.csv reports/power.rpt \
+	  reports/VDD.log reports/VSS.log reports/current_density.rpt
 
 # ----------------------------------------------------------------------------
 # Whole sign-off: every check of the command, then the project's own
@@ -262,6 +272,8 @@ bonding-list: $(FINAL_DB)
 	@mkdir -p $(REPORTS)
 	DB=$(FINAL_DB) OUT=$(REPORTS)/bonding_list.csv $(OPENROAD) scripts/bonding_list.tcl
 
+# Must fail on a missing and an unconnected bond pad, then on two supply
+# pads swapped against the pad table
 bonding-list-bad: $(FINAL_DB)
 	@mkdir -p $(REPORTS)
 	! DB=$(FINAL_DB) OUT=$(REPORTS)/bonding_list_bad.csv CASE=tests/cases/bad_bonding_list.tcl \
@@ -269,6 +281,32 @@ bonding-list-bad: $(FINAL_DB)
 	grep -q '^FAIL pad u_pad_rx_clk.u_cell has no bond pad' $(REPORTS)/bonding_list_bad.log
 	grep -q '^FAIL bond pad of u_pad_spi_sclk.u_cell carries no signal' $(REPORTS)/bonding_list_bad.log
 	tail -1 $(REPORTS)/bonding_list_bad.log | grep -q '^FAIL bonding_list: 2 failures'
+	! DB=$(FINAL_DB) OUT=$(REPORTS)/bonding_list_swap.csv CASE=tests/cases/bad_bonding_list_swap.tcl \
+	  $(OPENROAD) scripts/bonding_list.tcl > $(REPORTS)/bonding_list_swap.log 2>&1
+	grep -q '^FAIL south site 5: u_pad_vss_s0.g_pad.u_cell stands where the pad table places VDD' $(REPORTS)/bonding_list_swap.log
+	grep -q '^FAIL south site 6: u_pad_vdd_s0.g_pad.u_cell stands where the pad table places VSS' $(REPORTS)/bonding_list_swap.log
+	tail -1 $(REPORTS)/bonding_list_swap.log | grep -q '^FAIL bonding_list: 2 failures'
+
+# Power by rail and unit on sign-off's activity. The peak window comes from
+# the whole sign-off run. The whole workload comes from sign-off's power
+# check run again without the window, whose figure is in its own log.
+RUN ?= commit $(shell git rev-parse --short HEAD)
+WORKLOAD_RUN := $(SCRATCH)/workload
+
+.PHONY: power-report
+power-report: $(REPORTS)/power.rpt
+$(REPORTS)/power.rpt: $(FINAL_DB) $(WORKLOAD_RUN)/activity/activity.tcl scripts/power_report.tcl
+	@mkdir -p $(REPORTS)
+	DB=$(FINAL_DB) SPEF=$(FULL_RUN)/parasitics/typ_1p20V_25C.spef PEAK=$(FULL_RUN)/activity/activity.tcl \
+	  WORKLOAD=$(WORKLOAD_RUN)/activity/activity.tcl RUN="$(RUN)" OUT=$@ $(OPENROAD) scripts/power_report.tcl
+
+$(WORKLOAD_RUN)/activity/activity.tcl: $(FINAL_DB)
+	@mkdir -p $(SCRATCH) $(REPORTS)
+	sed '/^from_ns *=/d; /^to_ns *=/d' signoff/erlcorr.toml > $(SCRATCH)/workload.toml
+	test $$(( $$(wc -l < signoff/erlcorr.toml) - $$(wc -l < $(SCRATCH)/workload.toml) )) -eq 2
+	signoff run $(SCRATCH)/workload.toml --only power --out $(WORKLOAD_RUN) -j $(THREADS) \
+	  | tee $(REPORTS)/power_workload.log
+	grep -q '^SIGNOFF PARTIAL' $(REPORTS)/power_workload.log
 
 # Sign-off's feed points, compared with the committed copy by its check 'rebuilt'
 power-sources: $(REPORTS)/power_sources.toml
