@@ -99,6 +99,44 @@ module gain_solver
     S_FRAME_SEEK
   } state_t;
 
+  // Multiplier operand sources
+  typedef enum logic [5:0] {
+    FROM_ZERO,
+    FROM_COUNT_L,
+    FROM_COUNT_H,
+    FROM_D_RE,
+    FROM_D_IM,
+    FROM_M_RE,
+    FROM_M_IM,
+    FROM_T_RE,
+    FROM_T_IM,
+    FROM_W_RE,
+    FROM_SUM,
+    FROM_GAIN_C_RE,
+    FROM_GAIN_C_IM,
+    FROM_GAIN_B_RE,
+    FROM_GAIN_B_IM,
+    FROM_RECIP,
+    FROM_PENDING_RE_LOW,
+    FROM_PENDING_RE_MID,
+    FROM_PENDING_RE_HIGH,
+    FROM_PENDING_IM_LOW,
+    FROM_PENDING_IM_MID,
+    FROM_PENDING_IM_HIGH,
+    FROM_H_I_RE,
+    FROM_H_I_IM,
+    FROM_H_J_RE,
+    FROM_H_J_IM,
+    FROM_V_RE_LOW,
+    FROM_V_RE_HIGH,
+    FROM_V_IM_LOW,
+    FROM_V_IM_HIGH,
+    FROM_C_RE_LOW,
+    FROM_C_RE_HIGH,
+    FROM_C_IM_LOW,
+    FROM_C_IM_HIGH
+  } source_t;
+
   // Baseline of a receiver pair, either order
   function automatic logic [6:0] pair_index(input logic [3:0] first, input logic [3:0] second);
     logic [3:0] low;
@@ -153,6 +191,33 @@ module gain_solver
   logic [3:0]  pair_i;
   logic [3:0]  pair_j;
   logic [3:0]  inverse_head;
+  logic        conj_run;
+
+  // Next state
+  state_t      state_next;
+  logic [8:0]  count_next;
+  logic [2:0]  slot_next;
+  logic [3:0]  period_next;
+  logic [4:0]  iteration_next;
+  logic [3:0]  receiver_next;
+  logic        inverse_next;
+  logic        restart;
+
+  // Registered selects
+  logic        odd_iteration;
+  logic        read_c;
+  logic        rotate_read;
+  logic        norm_entry;
+  logic        gain_done;
+  logic        inverse_done;
+  logic        iteration_end;
+  logic        head_step;
+  logic        gain_out;
+  logic        acc_clear;
+  source_t     x0_from;
+  source_t     y0_from;
+  source_t     x1_from;
+  source_t     y1_from;
 
   logic        solve_half;
   frame_info_t info;
@@ -224,10 +289,11 @@ module gain_solver
   logic signed [17:0] op_x1;
   logic signed [17:0] op_y1;
   logic signed [36:0] dot_sum;
-  logic [6:0]         dot_tag;
+  logic [6:0]         dot_tag_ahead;
 
   // Normalize, divider, scale
   logic        den_small;
+  logic        den_low;
   logic [5:0]  lead;
   logic [15:0] mantissa;
   logic        div_start;
@@ -255,23 +321,15 @@ module gain_solver
 
   // Period p reads the table for term p and runs the seven products of term
   // p - 1. The imaginary parts of t and w feed the next product straight from
-  // the sum register, which fixes the slot order.
-  logic [3:0] term_run;
+  // the sum register, which fixes the slot order. The conjugate flag of
+  // term p is set at the end of period p - 1.
   logic [3:0] j_read;
-  logic [3:0] j_run;
-  logic       conj_run;
   logic [6:0] base_read;
   logic       read_term;
-  logic       run_term;
 
-  assign term_run   = period - 4'd1;
   assign j_read    = wrap_receiver(5'(receiver) + 5'd1 + 5'(period));
-  assign j_run     = wrap_receiver(5'(receiver) + 5'd1 + 5'(term_run));
-
-  assign conj_run   = (receiver > j_run);
   assign base_read = pair_index(receiver, j_read);
   assign read_term = (period <= 4'd10);
-  assign run_term  = (period >= 4'd1) && (period <= 4'd11);
 
   // Difference passes, word k is real part k/2 or imaginary part k/2
   logic [7:0] diff_read;
@@ -288,17 +346,13 @@ module gain_solver
 
   // Both working arrays shift towards entry 0, which is the only one read
   // except for entry 11 of the read array when a pending gain is stored.
-  logic [31:0]        b_head;
-  logic [31:0]        b_tail;
-  logic [31:0]        gain_read;
-  logic signed [17:0] gain_re;
-  logic signed [17:0] gain_im;
+  logic [31:0] b_head;
+  logic [31:0] b_tail;
+  logic [31:0] gain_read;
 
   assign b_head    = {gain_b[0][33:18], gain_b[0][15:0]};
   assign b_tail    = {gain_b[11][33:18], gain_b[11][15:0]};
-  assign gain_read = (iteration[0] || inverse_phase) ? gain_c[0] : b_head;
-  assign gain_re   = signed_part(gain_read[31:16]);
-  assign gain_im   = signed_part(gain_read[15:0]);
+  assign gain_read = read_c ? gain_c[0] : b_head;
 
   // New gain, mean on even iterations
   logic [15:0]        mean_re;
@@ -307,7 +361,7 @@ module gain_solver
 
   assign mean_re  = 16'(({first_hold[15], first_hold[15:0]} + {gain_old[31], gain_old[31:16]}) >> 1);
   assign mean_im  = 16'(({scaled[15], scaled[15:0]} + {gain_old[15], gain_old[15:0]}) >> 1);
-  assign gain_new = iteration[0] ? {first_hold[15:0], scaled[15:0]} : {mean_re, mean_im};
+  assign gain_new = odd_iteration ? {first_hold[15:0], scaled[15:0]} : {mean_re, mean_im};
 
   // ==========================================================================
   // Block exponent
@@ -367,13 +421,315 @@ module gain_solver
   // Multiplier operands
   // ==========================================================================
 
+  // Operand sources, tag and sign are decoded one cycle ahead and held in
+  // registers, one select per operand, so that the counters reach no
+  // operand multiplexer directly. A state is decoded from its entry values
+  // on a restart and from the incremented counters otherwise, which keeps
+  // the decode beside the next-state logic instead of behind it.
+  logic               subtract_next;
+  logic [6:0]         tag_next;
+  source_t            x0_next;
+  source_t            y0_next;
+  source_t            x1_next;
+  source_t            y1_next;
+  source_t            gain_re_entry;
+  source_t            gain_im_entry;
+  source_t            gain_re_from;
+  source_t            gain_im_from;
+  logic [8:0]         count_up;
+  logic [2:0]         slot_up;
+  logic [3:0]         period_up;
+  logic               run_up;
+  logic [1:0]         piece_up;
+
+  assign gain_re_entry = (iteration_next[0] || inverse_next) ? FROM_GAIN_C_RE : FROM_GAIN_B_RE;
+  assign gain_im_entry = (iteration_next[0] || inverse_next) ? FROM_GAIN_C_IM : FROM_GAIN_B_IM;
+  assign gain_re_from  = read_c ? FROM_GAIN_C_RE : FROM_GAIN_B_RE;
+  assign gain_im_from  = read_c ? FROM_GAIN_C_IM : FROM_GAIN_B_IM;
+  assign count_up      = count + 9'd1;
+  assign slot_up       = (slot == 3'd6) ? 3'd0 : slot + 3'd1;
+  assign period_up     = (slot == 3'd6) ? period + 4'd1 : period;
+  assign run_up        = (period_up >= 4'd1) && (period_up <= 4'd11);
+  assign piece_up      = count_up[1:0] + 2'd1;
+
+  always_comb begin
+    subtract_next = 1'b0;
+    tag_next      = {KIND_NONE, 1'b0, WEIGHT_0};
+    x0_next       = FROM_ZERO;
+    y0_next       = FROM_ZERO;
+    x1_next       = FROM_ZERO;
+    y1_next       = FROM_ZERO;
+
+    if (stop) begin
+    end else if (restart) begin
+      // Entry values, count, slot and period at 0
+      case (state_next)
+        S_DIFF_SCAN, S_DIFF_WRITE: begin
+          subtract_next = 1'b1;
+          x0_next       = FROM_COUNT_L;
+          x1_next       = FROM_COUNT_H;
+        end
+
+        S_TERMS: begin
+          x0_next = FROM_D_RE;
+          y0_next = FROM_M_RE;
+          x1_next = FROM_D_IM;
+          y1_next = FROM_M_IM;
+        end
+
+        S_GAIN: begin
+          x0_next  = FROM_PENDING_RE_LOW;
+          y0_next  = FROM_RECIP;
+          tag_next = {KIND_WIDE, 1'b1, WEIGHT_0};
+        end
+
+        S_SQUARE: begin
+          x0_next  = gain_re_entry;
+          y0_next  = gain_re_entry;
+          x1_next  = gain_im_entry;
+          y1_next  = gain_im_entry;
+          tag_next = {KIND_DEN, 1'b0, WEIGHT_0};
+        end
+
+        S_INVERSE: begin
+          subtract_next = 1'b1;
+          x0_next       = gain_re_entry;
+          y0_next       = FROM_RECIP;
+          tag_next      = {KIND_WIDE, 1'b1, WEIGHT_0};
+        end
+
+        S_FRAME_VIS: begin
+          // c = h_i conj(h_j)
+          x0_next  = FROM_H_I_RE;
+          y0_next  = FROM_H_J_RE;
+          x1_next  = FROM_H_I_IM;
+          y1_next  = FROM_H_J_IM;
+          tag_next = {KIND_WIDE, 1'b1, WEIGHT_0};
+        end
+
+        default: begin
+        end
+      endcase
+    end else begin
+      case (state)
+        S_DIFF_SCAN, S_DIFF_WRITE: begin
+          // N_L V_H - N_H V_L in two halves of V
+          subtract_next = 1'b1;
+          x0_next       = FROM_COUNT_L;
+          x1_next       = FROM_COUNT_H;
+          if (!count_up[0] && count_up >= 9'd4 && count_up <= 9'd266) begin
+            tag_next = {KIND_WIDE, 1'b1, WEIGHT_16};
+            y0_next  = FROM_V_RE_HIGH;
+            y1_next  = FROM_V_IM_HIGH;
+          end else if (count_up[0] && count_up >= 9'd5 && count_up <= 9'd267) begin
+            tag_next = {KIND_WIDE, 1'b0, WEIGHT_0};
+            y0_next  = FROM_V_RE_LOW;
+            y1_next  = FROM_V_IM_LOW;
+          end
+        end
+
+        S_TERMS: begin
+          case (slot_up)
+            3'd0: begin
+              // t real part
+              x0_next = FROM_D_RE;
+              y0_next = FROM_M_RE;
+              x1_next = FROM_D_IM;
+              y1_next = FROM_M_IM;
+              if (run_up) tag_next = {KIND_T_RE, 1'b0, WEIGHT_0};
+            end
+            3'd1: begin
+              // t imaginary part
+              subtract_next = 1'b1;
+              x0_next       = conj_run ? FROM_D_RE : FROM_D_IM;
+              y0_next       = conj_run ? FROM_M_IM : FROM_M_RE;
+              x1_next       = conj_run ? FROM_D_IM : FROM_D_RE;
+              y1_next       = conj_run ? FROM_M_RE : FROM_M_IM;
+              if (run_up) tag_next = {KIND_T_IM, 1'b0, WEIGHT_0};
+            end
+            3'd2: begin
+              // w real part
+              subtract_next = !conj_run;
+              x0_next       = FROM_M_RE;
+              y0_next       = gain_re_from;
+              x1_next       = FROM_M_IM;
+              y1_next       = gain_im_from;
+              if (run_up) tag_next = {KIND_W_RE, 1'b0, WEIGHT_0};
+            end
+            3'd3: begin
+              // w imaginary part, taken straight from the sum at slot 6
+              subtract_next = conj_run;
+              x0_next       = FROM_M_RE;
+              y0_next       = gain_im_from;
+              x1_next       = FROM_M_IM;
+              y1_next       = gain_re_from;
+            end
+            3'd4: begin
+              // num real part, t imaginary part straight from the sum
+              subtract_next = 1'b1;
+              x0_next       = FROM_T_RE;
+              y0_next       = gain_re_from;
+              x1_next       = FROM_SUM;
+              y1_next       = gain_im_from;
+              if (run_up) tag_next = {KIND_NUM_RE, 1'b0, WEIGHT_0};
+            end
+            3'd5: begin
+              // num imaginary part
+              x0_next = FROM_T_RE;
+              y0_next = gain_im_from;
+              x1_next = FROM_T_IM;
+              y1_next = gain_re_from;
+              if (run_up) tag_next = {KIND_NUM_IM, 1'b0, WEIGHT_0};
+            end
+            default: begin
+              // den
+              x0_next = FROM_W_RE;
+              y0_next = FROM_W_RE;
+              x1_next = FROM_SUM;
+              y1_next = FROM_SUM;
+              if (run_up) tag_next = {KIND_DEN, 1'b0, WEIGHT_0};
+            end
+          endcase
+        end
+
+        S_GAIN: begin
+          // num r in three pieces per part
+          y0_next = FROM_RECIP;
+          case (count_up)
+            9'd1: begin
+              x0_next  = FROM_PENDING_RE_MID;
+              tag_next = {KIND_WIDE, 1'b0, WEIGHT_17};
+            end
+            9'd2: begin
+              x0_next  = FROM_PENDING_RE_HIGH;
+              tag_next = {KIND_WIDE, 1'b0, WEIGHT_34};
+            end
+            9'd3: begin
+              x0_next  = FROM_PENDING_IM_LOW;
+              tag_next = {KIND_WIDE, 1'b1, WEIGHT_0};
+            end
+            9'd4: begin
+              x0_next  = FROM_PENDING_IM_MID;
+              tag_next = {KIND_WIDE, 1'b0, WEIGHT_17};
+            end
+            9'd5: begin
+              x0_next  = FROM_PENDING_IM_HIGH;
+              tag_next = {KIND_WIDE, 1'b0, WEIGHT_34};
+            end
+            default: begin
+            end
+          endcase
+        end
+
+        S_SQUARE: begin
+          // |g_k|^2
+          x0_next = gain_re_from;
+          y0_next = gain_re_from;
+          x1_next = gain_im_from;
+          y1_next = gain_im_from;
+        end
+
+        S_INVERSE: begin
+          // g_k.re r, then -g_k.im r
+          subtract_next = 1'b1;
+          if (count_up == 9'd1) begin
+            x1_next  = gain_im_from;
+            y1_next  = FROM_RECIP;
+            tag_next = {KIND_WIDE, 1'b1, WEIGHT_0};
+          end
+        end
+
+        S_FRAME_VIS: begin
+          case (count_up)
+            9'd1: begin
+              subtract_next = 1'b1;
+              x0_next       = FROM_H_I_IM;
+              y0_next       = FROM_H_J_RE;
+              x1_next       = FROM_H_I_RE;
+              y1_next       = FROM_H_J_IM;
+              tag_next      = {KIND_WIDE, 1'b1, WEIGHT_0};
+            end
+            9'd7, 9'd8, 9'd9, 9'd10: begin
+              // V' real part in four pieces
+              subtract_next = 1'b1;
+              x0_next       = piece_up[0] ? FROM_V_RE_HIGH : FROM_V_RE_LOW;
+              x1_next       = piece_up[0] ? FROM_V_IM_HIGH : FROM_V_IM_LOW;
+              y0_next       = piece_up[1] ? FROM_C_RE_HIGH : FROM_C_RE_LOW;
+              y1_next       = piece_up[1] ? FROM_C_IM_HIGH : FROM_C_IM_LOW;
+            end
+            9'd11, 9'd12, 9'd13, 9'd14: begin
+              // V' imaginary part in four pieces
+              x0_next = piece_up[0] ? FROM_V_RE_HIGH : FROM_V_RE_LOW;
+              x1_next = piece_up[0] ? FROM_V_IM_HIGH : FROM_V_IM_LOW;
+              y0_next = piece_up[1] ? FROM_C_IM_HIGH : FROM_C_IM_LOW;
+              y1_next = piece_up[1] ? FROM_C_RE_HIGH : FROM_C_RE_LOW;
+            end
+            default: begin
+            end
+          endcase
+          if (count_up >= 9'd7 && count_up <= 9'd14) begin
+            case (piece_up)
+              2'd0:    tag_next = {KIND_WIDE, 1'b1, WEIGHT_0};
+              2'd1:    tag_next = {KIND_WIDE, 1'b0, WEIGHT_16};
+              2'd2:    tag_next = {KIND_WIDE, 1'b0, WEIGHT_17};
+              default: tag_next = {KIND_WIDE, 1'b0, WEIGHT_33};
+            endcase
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_subtract <= 1'b0;
+      op_tag      <= {KIND_NONE, 1'b0, WEIGHT_0};
+      x0_from     <= FROM_ZERO;
+      y0_from     <= FROM_ZERO;
+      x1_from     <= FROM_ZERO;
+      y1_from     <= FROM_ZERO;
+    end else if (clear) begin
+      op_subtract <= 1'b0;
+      op_tag      <= {KIND_NONE, 1'b0, WEIGHT_0};
+      x0_from     <= FROM_ZERO;
+      y0_from     <= FROM_ZERO;
+      x1_from     <= FROM_ZERO;
+      y1_from     <= FROM_ZERO;
+    end else begin
+      op_subtract <= subtract_next;
+      op_tag      <= tag_next;
+      x0_from     <= x0_next;
+      y0_from     <= y0_next;
+      x1_from     <= x1_next;
+      y1_from     <= y1_next;
+    end
+  end
+
+  // Source values
   logic signed [17:0] recip_op;
+  logic signed [17:0] count_l_op;
+  logic signed [17:0] count_h_op;
   logic signed [17:0] d_re;
   logic signed [17:0] d_im;
   logic signed [17:0] m_re;
   logic signed [17:0] m_im;
-  logic signed [17:0] t_im_now;
-  logic signed [17:0] w_im_now;
+  logic signed [17:0] t_re;
+  logic signed [17:0] t_im;
+  logic signed [17:0] w_re;
+  logic signed [17:0] sum_now;
+  logic signed [17:0] gain_c_re;
+  logic signed [17:0] gain_c_im;
+  logic signed [17:0] gain_b_re;
+  logic signed [17:0] gain_b_im;
+  logic signed [17:0] pending_re_low;
+  logic signed [17:0] pending_re_mid;
+  logic signed [17:0] pending_re_high;
+  logic signed [17:0] pending_im_low;
+  logic signed [17:0] pending_im_mid;
+  logic signed [17:0] pending_im_high;
   logic signed [17:0] h_i_re;
   logic signed [17:0] h_i_im;
   logic signed [17:0] h_j_re;
@@ -387,224 +743,116 @@ module gain_solver
   logic signed [17:0] c_im_low;
   logic signed [17:0] c_im_high;
 
-  assign recip_op  = {1'b0, recip};
-  assign d_re      = signed_part(d_hold[31:16]);
-  assign d_im      = signed_part(d_hold[15:0]);
-  assign m_re      = signed_part(m_hold[31:16]);
-  assign m_im      = signed_part(m_hold[15:0]);
-  assign t_im_now  = {dot_sum[32], dot_sum[32:16]};
-  assign w_im_now  = {dot_sum[32], dot_sum[32:16]};
-  assign h_i_re    = d_hold[17:0];
-  assign h_i_im    = m_hold[17:0];
-  assign h_j_re    = gain_b[0][35:18];
-  assign h_j_im    = gain_b[0][17:0];
-  assign v_re_low  = unsigned_part(v_re_hold[15:0]);
-  assign v_re_high = signed_part(v_re_hold[31:16]);
-  assign v_im_low  = unsigned_part(v_im_hold[15:0]);
-  assign v_im_high = signed_part(v_im_hold[31:16]);
-  assign c_re_low  = {1'b0, first_hold[16:0]};
-  assign c_re_high = {{9{first_hold[25]}}, first_hold[25:17]};
-  assign c_im_low  = {1'b0, second_hold[16:0]};
-  assign c_im_high = {{9{second_hold[25]}}, second_hold[25:17]};
+  assign recip_op        = {1'b0, recip};
+  assign count_l_op      = {2'b00, info.count_l};
+  assign count_h_op      = {2'b00, info.count_h};
+  assign d_re            = signed_part(d_hold[31:16]);
+  assign d_im            = signed_part(d_hold[15:0]);
+  assign m_re            = signed_part(m_hold[31:16]);
+  assign m_im            = signed_part(m_hold[15:0]);
+  assign t_re            = {t_re_hold[16], t_re_hold};
+  assign t_im            = {t_im_hold[16], t_im_hold};
+  assign w_re            = {w_re_hold[16], w_re_hold};
+  assign sum_now         = {dot_sum[32], dot_sum[32:16]};
+  assign gain_c_re       = signed_part(gain_c[0][31:16]);
+  assign gain_c_im       = signed_part(gain_c[0][15:0]);
+  assign gain_b_re       = signed_part(b_head[31:16]);
+  assign gain_b_im       = signed_part(b_head[15:0]);
+  assign pending_re_low  = {1'b0, pending_re[16:0]};
+  assign pending_re_mid  = {1'b0, pending_re[33:17]};
+  assign pending_re_high = {{12{pending_re[39]}}, pending_re[39:34]};
+  assign pending_im_low  = {1'b0, pending_im[16:0]};
+  assign pending_im_mid  = {1'b0, pending_im[33:17]};
+  assign pending_im_high = {{12{pending_im[39]}}, pending_im[39:34]};
+  assign h_i_re          = d_hold[17:0];
+  assign h_i_im          = m_hold[17:0];
+  assign h_j_re          = gain_b[0][35:18];
+  assign h_j_im          = gain_b[0][17:0];
+  assign v_re_low        = unsigned_part(v_re_hold[15:0]);
+  assign v_re_high       = signed_part(v_re_hold[31:16]);
+  assign v_im_low        = unsigned_part(v_im_hold[15:0]);
+  assign v_im_high       = signed_part(v_im_hold[31:16]);
+  assign c_re_low        = {1'b0, first_hold[16:0]};
+  assign c_re_high       = {{9{first_hold[25]}}, first_hold[25:17]};
+  assign c_im_low        = {1'b0, second_hold[16:0]};
+  assign c_im_high       = {{9{second_hold[25]}}, second_hold[25:17]};
 
+  // Operand multiplexers
   always_comb begin
-    op_subtract = 1'b0;
-    op_tag      = {KIND_NONE, 1'b0, WEIGHT_0};
-    op_x0       = '0;
-    op_y0       = '0;
-    op_x1       = '0;
-    op_y1       = '0;
-    case (state)
-      S_DIFF_SCAN, S_DIFF_WRITE: begin
-        // N_L V_H - N_H V_L in two halves of V
-        op_subtract = 1'b1;
-        op_x0       = {2'b00, info.count_l};
-        op_x1       = {2'b00, info.count_h};
-        if (!count[0] && count >= 9'd4 && count <= 9'd266) begin
-          op_tag = {KIND_WIDE, 1'b1, WEIGHT_16};
-          op_y0  = signed_part(v_re_hold[31:16]);
-          op_y1  = signed_part(v_im_hold[31:16]);
-        end else if (count[0] && count >= 9'd5 && count <= 9'd267) begin
-          op_tag = {KIND_WIDE, 1'b0, WEIGHT_0};
-          op_y0  = unsigned_part(v_re_hold[15:0]);
-          op_y1  = unsigned_part(v_im_hold[15:0]);
-        end
-      end
+    case (x0_from)
+      FROM_COUNT_L:         op_x0 = count_l_op;
+      FROM_D_RE:            op_x0 = d_re;
+      FROM_D_IM:            op_x0 = d_im;
+      FROM_M_RE:            op_x0 = m_re;
+      FROM_T_RE:            op_x0 = t_re;
+      FROM_W_RE:            op_x0 = w_re;
+      FROM_GAIN_C_RE:       op_x0 = gain_c_re;
+      FROM_GAIN_B_RE:       op_x0 = gain_b_re;
+      FROM_PENDING_RE_LOW:  op_x0 = pending_re_low;
+      FROM_PENDING_RE_MID:  op_x0 = pending_re_mid;
+      FROM_PENDING_RE_HIGH: op_x0 = pending_re_high;
+      FROM_PENDING_IM_LOW:  op_x0 = pending_im_low;
+      FROM_PENDING_IM_MID:  op_x0 = pending_im_mid;
+      FROM_PENDING_IM_HIGH: op_x0 = pending_im_high;
+      FROM_H_I_RE:          op_x0 = h_i_re;
+      FROM_H_I_IM:          op_x0 = h_i_im;
+      FROM_V_RE_LOW:        op_x0 = v_re_low;
+      FROM_V_RE_HIGH:       op_x0 = v_re_high;
+      default:              op_x0 = '0;
+    endcase
 
-      S_TERMS: begin
-        case (slot)
-          3'd0: begin
-            // t real part
-            op_x0  = d_re;
-            op_y0  = m_re;
-            op_x1  = d_im;
-            op_y1  = m_im;
-            op_tag = {KIND_T_RE, 1'b0, WEIGHT_0};
-          end
-          3'd1: begin
-            // t imaginary part
-            op_subtract = 1'b1;
-            op_x0       = conj_run ? d_re : d_im;
-            op_y0       = conj_run ? m_im : m_re;
-            op_x1       = conj_run ? d_im : d_re;
-            op_y1       = conj_run ? m_re : m_im;
-            op_tag      = {KIND_T_IM, 1'b0, WEIGHT_0};
-          end
-          3'd2: begin
-            // w real part
-            op_subtract = !conj_run;
-            op_x0       = m_re;
-            op_y0       = gain_re;
-            op_x1       = m_im;
-            op_y1       = gain_im;
-            op_tag      = {KIND_W_RE, 1'b0, WEIGHT_0};
-          end
-          3'd3: begin
-            // w imaginary part, taken straight from the sum at slot 6
-            op_subtract = conj_run;
-            op_x0       = m_re;
-            op_y0       = gain_im;
-            op_x1       = m_im;
-            op_y1       = gain_re;
-          end
-          3'd4: begin
-            // num real part, t imaginary part straight from the sum
-            op_subtract = 1'b1;
-            op_x0       = {t_re_hold[16], t_re_hold};
-            op_y0       = gain_re;
-            op_x1       = t_im_now;
-            op_y1       = gain_im;
-            op_tag      = {KIND_NUM_RE, 1'b0, WEIGHT_0};
-          end
-          3'd5: begin
-            // num imaginary part
-            op_x0  = {t_re_hold[16], t_re_hold};
-            op_y0  = gain_im;
-            op_x1  = {t_im_hold[16], t_im_hold};
-            op_y1  = gain_re;
-            op_tag = {KIND_NUM_IM, 1'b0, WEIGHT_0};
-          end
-          default: begin
-            // den
-            op_x0  = {w_re_hold[16], w_re_hold};
-            op_y0  = {w_re_hold[16], w_re_hold};
-            op_x1  = w_im_now;
-            op_y1  = w_im_now;
-            op_tag = {KIND_DEN, 1'b0, WEIGHT_0};
-          end
-        endcase
-        if (!run_term) op_tag = {KIND_NONE, 1'b0, WEIGHT_0};
-      end
+    case (y0_from)
+      FROM_V_RE_LOW:  op_y0 = v_re_low;
+      FROM_V_RE_HIGH: op_y0 = v_re_high;
+      FROM_M_RE:      op_y0 = m_re;
+      FROM_M_IM:      op_y0 = m_im;
+      FROM_W_RE:      op_y0 = w_re;
+      FROM_GAIN_C_RE: op_y0 = gain_c_re;
+      FROM_GAIN_C_IM: op_y0 = gain_c_im;
+      FROM_GAIN_B_RE: op_y0 = gain_b_re;
+      FROM_GAIN_B_IM: op_y0 = gain_b_im;
+      FROM_RECIP:     op_y0 = recip_op;
+      FROM_H_J_RE:    op_y0 = h_j_re;
+      FROM_C_RE_LOW:  op_y0 = c_re_low;
+      FROM_C_RE_HIGH: op_y0 = c_re_high;
+      FROM_C_IM_LOW:  op_y0 = c_im_low;
+      FROM_C_IM_HIGH: op_y0 = c_im_high;
+      default:        op_y0 = '0;
+    endcase
 
-      S_GAIN: begin
-        // num r in three pieces per part
-        op_y0 = recip_op;
-        case (count)
-          9'd0: begin
-            op_x0  = {1'b0, pending_re[16:0]};
-            op_tag = {KIND_WIDE, 1'b1, WEIGHT_0};
-          end
-          9'd1: begin
-            op_x0  = {1'b0, pending_re[33:17]};
-            op_tag = {KIND_WIDE, 1'b0, WEIGHT_17};
-          end
-          9'd2: begin
-            op_x0  = {{12{pending_re[39]}}, pending_re[39:34]};
-            op_tag = {KIND_WIDE, 1'b0, WEIGHT_34};
-          end
-          9'd3: begin
-            op_x0  = {1'b0, pending_im[16:0]};
-            op_tag = {KIND_WIDE, 1'b1, WEIGHT_0};
-          end
-          9'd4: begin
-            op_x0  = {1'b0, pending_im[33:17]};
-            op_tag = {KIND_WIDE, 1'b0, WEIGHT_17};
-          end
-          9'd5: begin
-            op_x0  = {{12{pending_im[39]}}, pending_im[39:34]};
-            op_tag = {KIND_WIDE, 1'b0, WEIGHT_34};
-          end
-          default: begin
-          end
-        endcase
-      end
+    case (x1_from)
+      FROM_COUNT_H:   op_x1 = count_h_op;
+      FROM_D_RE:      op_x1 = d_re;
+      FROM_D_IM:      op_x1 = d_im;
+      FROM_M_IM:      op_x1 = m_im;
+      FROM_T_IM:      op_x1 = t_im;
+      FROM_SUM:       op_x1 = sum_now;
+      FROM_GAIN_C_IM: op_x1 = gain_c_im;
+      FROM_GAIN_B_IM: op_x1 = gain_b_im;
+      FROM_H_I_RE:    op_x1 = h_i_re;
+      FROM_H_I_IM:    op_x1 = h_i_im;
+      FROM_V_IM_LOW:  op_x1 = v_im_low;
+      FROM_V_IM_HIGH: op_x1 = v_im_high;
+      default:        op_x1 = '0;
+    endcase
 
-      S_SQUARE: begin
-        // |g_k|^2
-        op_x0 = gain_re;
-        op_y0 = gain_re;
-        op_x1 = gain_im;
-        op_y1 = gain_im;
-        if (count == 9'd0) op_tag = {KIND_DEN, 1'b0, WEIGHT_0};
-      end
-
-      S_INVERSE: begin
-        // g_k.re r, then -g_k.im r
-        op_subtract = 1'b1;
-        if (count == 9'd0) begin
-          op_x0  = gain_re;
-          op_y0  = recip_op;
-          op_tag = {KIND_WIDE, 1'b1, WEIGHT_0};
-        end
-        if (count == 9'd1) begin
-          op_x1  = gain_im;
-          op_y1  = recip_op;
-          op_tag = {KIND_WIDE, 1'b1, WEIGHT_0};
-        end
-      end
-
-      S_FRAME_VIS: begin
-        case (count)
-          9'd0: begin
-            // c = h_i conj(h_j)
-            op_x0  = h_i_re;
-            op_y0  = h_j_re;
-            op_x1  = h_i_im;
-            op_y1  = h_j_im;
-            op_tag = {KIND_WIDE, 1'b1, WEIGHT_0};
-          end
-          9'd1: begin
-            op_subtract = 1'b1;
-            op_x0       = h_i_im;
-            op_y0       = h_j_re;
-            op_x1       = h_i_re;
-            op_y1       = h_j_im;
-            op_tag      = {KIND_WIDE, 1'b1, WEIGHT_0};
-          end
-          9'd7, 9'd8, 9'd9, 9'd10: begin
-            // V' real part in four pieces
-            op_subtract = 1'b1;
-            op_x0       = count[0] ? v_re_low : v_re_high;
-            op_x1       = count[0] ? v_im_low : v_im_high;
-            op_y0       = (count <= 9'd8) ? c_re_low : c_re_high;
-            op_y1       = (count <= 9'd8) ? c_im_low : c_im_high;
-            case (count[1:0])
-              2'd3:    op_tag = {KIND_WIDE, 1'b1, WEIGHT_0};
-              2'd0:    op_tag = {KIND_WIDE, 1'b0, WEIGHT_16};
-              2'd1:    op_tag = {KIND_WIDE, 1'b0, WEIGHT_17};
-              default: op_tag = {KIND_WIDE, 1'b0, WEIGHT_33};
-            endcase
-          end
-          9'd11, 9'd12, 9'd13, 9'd14: begin
-            // V' imaginary part in four pieces
-            op_x0 = count[0] ? v_re_low : v_re_high;
-            op_x1 = count[0] ? v_im_low : v_im_high;
-            op_y0 = (count <= 9'd12) ? c_im_low : c_im_high;
-            op_y1 = (count <= 9'd12) ? c_re_low : c_re_high;
-            case (count[1:0])
-              2'd3:    op_tag = {KIND_WIDE, 1'b1, WEIGHT_0};
-              2'd0:    op_tag = {KIND_WIDE, 1'b0, WEIGHT_16};
-              2'd1:    op_tag = {KIND_WIDE, 1'b0, WEIGHT_17};
-              default: op_tag = {KIND_WIDE, 1'b0, WEIGHT_33};
-            endcase
-          end
-          default: begin
-          end
-        endcase
-      end
-
-      default: begin
-      end
+    case (y1_from)
+      FROM_V_IM_LOW:  op_y1 = v_im_low;
+      FROM_V_IM_HIGH: op_y1 = v_im_high;
+      FROM_M_RE:      op_y1 = m_re;
+      FROM_M_IM:      op_y1 = m_im;
+      FROM_SUM:       op_y1 = sum_now;
+      FROM_GAIN_C_RE: op_y1 = gain_c_re;
+      FROM_GAIN_C_IM: op_y1 = gain_c_im;
+      FROM_GAIN_B_RE: op_y1 = gain_b_re;
+      FROM_GAIN_B_IM: op_y1 = gain_b_im;
+      FROM_RECIP:     op_y1 = recip_op;
+      FROM_H_J_IM:    op_y1 = h_j_im;
+      FROM_C_RE_LOW:  op_y1 = c_re_low;
+      FROM_C_RE_HIGH: op_y1 = c_re_high;
+      FROM_C_IM_LOW:  op_y1 = c_im_low;
+      FROM_C_IM_HIGH: op_y1 = c_im_high;
+      default:        op_y1 = '0;
     endcase
   end
 
@@ -768,17 +1016,17 @@ module gain_solver
   // ==========================================================================
 
   solver_dot u_dot (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .clear    (clear),
-    .subtract (op_subtract),
-    .tag_in   (op_tag),
-    .x0       (op_x0),
-    .y0       (op_y0),
-    .x1       (op_x1),
-    .y1       (op_y1),
-    .sum      (dot_sum),
-    .tag      (dot_tag)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear),
+    .subtract  (op_subtract),
+    .tag_in    (op_tag),
+    .x0        (op_x0),
+    .y0        (op_y0),
+    .x1        (op_x1),
+    .y1        (op_y1),
+    .sum       (dot_sum),
+    .tag_ahead (dot_tag_ahead)
   );
 
   solver_normalize u_normalize (
@@ -845,35 +1093,102 @@ module gain_solver
   // Accumulation
   // ==========================================================================
 
-  logic [2:0]         dot_kind;
+  // The tag is decoded one cycle ahead of its sum into one-hot selects, so
+  // that only registers drive the 62-bit operand multiplexers.
+  logic [2:0]         ahead_kind;
+  logic               base_num_re;
+  logic               base_num_im;
+  logic               base_den;
+  logic               base_wide;
+  logic               shift_0;
+  logic               shift_16;
+  logic               shift_17;
+  logic               shift_33;
+  logic               shift_34;
+  logic               write_t_re;
+  logic               write_t_im;
+  logic               write_w_re;
+  logic               write_wide;
+  logic               write_num_re;
+  logic               write_num_im;
+  logic               write_den;
+
+  assign ahead_kind = dot_tag_ahead[6:4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_num_re  <= 1'b0;
+      base_num_im  <= 1'b0;
+      base_den     <= 1'b0;
+      base_wide    <= 1'b0;
+      shift_0      <= 1'b0;
+      shift_16     <= 1'b0;
+      shift_17     <= 1'b0;
+      shift_33     <= 1'b0;
+      shift_34     <= 1'b0;
+      write_t_re   <= 1'b0;
+      write_t_im   <= 1'b0;
+      write_w_re   <= 1'b0;
+      write_wide   <= 1'b0;
+      write_num_re <= 1'b0;
+      write_num_im <= 1'b0;
+      write_den    <= 1'b0;
+    end else if (clear) begin
+      base_num_re  <= 1'b0;
+      base_num_im  <= 1'b0;
+      base_den     <= 1'b0;
+      base_wide    <= 1'b0;
+      shift_0      <= 1'b0;
+      shift_16     <= 1'b0;
+      shift_17     <= 1'b0;
+      shift_33     <= 1'b0;
+      shift_34     <= 1'b0;
+      write_t_re   <= 1'b0;
+      write_t_im   <= 1'b0;
+      write_w_re   <= 1'b0;
+      write_wide   <= 1'b0;
+      write_num_re <= 1'b0;
+      write_num_im <= 1'b0;
+      write_den    <= 1'b0;
+    end else begin
+      base_num_re  <= (ahead_kind == KIND_NUM_RE);
+      base_num_im  <= (ahead_kind == KIND_NUM_IM);
+      base_den     <= (ahead_kind == KIND_DEN);
+      base_wide    <= (ahead_kind == KIND_WIDE) && !dot_tag_ahead[3];
+      shift_16     <= (dot_tag_ahead[2:0] == WEIGHT_16);
+      shift_17     <= (dot_tag_ahead[2:0] == WEIGHT_17);
+      shift_33     <= (dot_tag_ahead[2:0] == WEIGHT_33);
+      shift_34     <= (dot_tag_ahead[2:0] == WEIGHT_34);
+      shift_0      <= (dot_tag_ahead[2:0] == WEIGHT_0);
+      write_t_re   <= (ahead_kind == KIND_T_RE);
+      write_t_im   <= (ahead_kind == KIND_T_IM);
+      write_w_re   <= (ahead_kind == KIND_W_RE);
+      write_wide   <= (ahead_kind == KIND_WIDE);
+      write_num_re <= (ahead_kind == KIND_NUM_RE);
+      write_num_im <= (ahead_kind == KIND_NUM_IM);
+      write_den    <= (ahead_kind == KIND_DEN);
+    end
+  end
+
   logic signed [61:0] dot_wide;
   logic signed [61:0] acc_base;
   logic signed [61:0] acc_addend;
   logic signed [61:0] acc_result;
-  logic               acc_clear;
 
-  assign dot_kind = dot_tag[6:4];
   assign dot_wide = 62'(dot_sum);
 
-  always_comb begin
-    case (dot_kind)
-      KIND_NUM_RE: acc_base = 62'(num_re);
-      KIND_NUM_IM: acc_base = 62'(num_im);
-      KIND_DEN:    acc_base = {22'd0, den};
-      default:     acc_base = dot_tag[3] ? 62'sd0 : wide;
-    endcase
-    case (dot_tag[2:0])
-      WEIGHT_16: acc_addend = dot_wide <<< 16;
-      WEIGHT_17: acc_addend = dot_wide <<< 17;
-      WEIGHT_33: acc_addend = dot_wide <<< 33;
-      WEIGHT_34: acc_addend = dot_wide <<< 34;
-      default:   acc_addend = dot_wide;
-    endcase
-  end
+  assign acc_base = ({62{base_num_re}} & 62'(num_re))
+                  | ({62{base_num_im}} & 62'(num_im))
+                  | ({62{base_den}} & {22'd0, den})
+                  | ({62{base_wide}} & wide);
+
+  assign acc_addend = ({62{shift_0}} & dot_wide)
+                    | ({62{shift_16}} & (dot_wide <<< 16))
+                    | ({62{shift_17}} & (dot_wide <<< 17))
+                    | ({62{shift_33}} & (dot_wide <<< 33))
+                    | ({62{shift_34}} & (dot_wide <<< 34));
 
   assign acc_result = acc_base + acc_addend;
-  assign acc_clear  = ((state == S_TERMS) && (period == 4'd0) && (slot == 3'd0))
-                   || ((state == S_SQUARE) && (count == 9'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -893,19 +1208,19 @@ module gain_solver
       den       <= '0;
       wide      <= '0;
     end else begin
-      if (dot_kind == KIND_T_RE) t_re_hold <= dot_sum[32:16];
-      if (dot_kind == KIND_T_IM) t_im_hold <= dot_sum[32:16];
-      if (dot_kind == KIND_W_RE) w_re_hold <= dot_sum[32:16];
-      if (dot_kind == KIND_WIDE) wide <= acc_result;
+      if (write_t_re) t_re_hold <= dot_sum[32:16];
+      if (write_t_im) t_im_hold <= dot_sum[32:16];
+      if (write_w_re) w_re_hold <= dot_sum[32:16];
+      if (write_wide) wide <= acc_result;
 
       if (acc_clear) begin
         num_re <= '0;
         num_im <= '0;
         den    <= '0;
       end else begin
-        if (dot_kind == KIND_NUM_RE) num_re <= acc_result[39:0];
-        if (dot_kind == KIND_NUM_IM) num_im <= acc_result[39:0];
-        if (dot_kind == KIND_DEN)    den    <= acc_result[39:0];
+        if (write_num_re) num_re <= acc_result[39:0];
+        if (write_num_im) num_im <= acc_result[39:0];
+        if (write_den)    den    <= acc_result[39:0];
       end
     end
   end
@@ -916,19 +1231,37 @@ module gain_solver
 
   logic        store_gain;
   logic [31:0] store_value;
-  logic        store_small;
+  logic        stored;
+  logic [31:0] stored_value;
+  logic        stored_small;
+  logic        floor_all;
 
-  assign store_gain  = ((state == S_NORM) && (count == 9'd0) && den_small && !inverse_phase)
-                    || ((state == S_GAIN) && (count == 9'd10));
-  assign store_value = (state == S_NORM) ? gain_read : gain_new;
-  assign store_small = within_floor(store_value[31:16]) && within_floor(store_value[15:0]);
+  assign store_gain  = (norm_entry && den_low && !inverse_phase) || gain_done;
+  assign store_value = norm_entry ? gain_read : gain_new;
+
+  // The floor test of a stored gain runs one cycle later, off the mean
+  // adder. floor_all includes that last gain wherever the flag is read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored       <= 1'b0;
+      stored_value <= '0;
+    end else if (clear) begin
+      stored       <= 1'b0;
+      stored_value <= '0;
+    end else begin
+      stored       <= store_gain && !stop && !swap;
+      stored_value <= store_value;
+    end
+  end
+
+  assign stored_small = within_floor(stored_value[31:16]) && within_floor(stored_value[15:0]);
+  assign floor_all    = small_all && (!stored || stored_small);
 
   // ==========================================================================
   // Working gain arrays
   // ==========================================================================
 
   logic        advance;
-  logic        rotate_read;
   logic        inverse_store;
   logic        b_shift;
   logic [35:0] b_in;
@@ -941,11 +1274,7 @@ module gain_solver
   // Two rotations before the terms of receiver i bring g_(i+1) to the head,
   // one for receiver 0, whose array was filled in order
   assign advance       = !stop && !swap;
-  assign rotate_read   = (state == S_TERMS)
-                      && ((run_term && slot == 3'd6)
-                       || (period == 4'd0 && (slot == 3'd0 || (slot == 3'd1 && receiver != 4'd0))));
-  assign inverse_store = ((state == S_NORM) && (count == 9'd0) && den_small && inverse_phase)
-                      || ((state == S_INVERSE) && (count == 9'd6));
+  assign inverse_store = (norm_entry && den_low && inverse_phase) || inverse_done;
   assign c_copy        = !stop && swap;
 
   always_comb begin
@@ -957,14 +1286,14 @@ module gain_solver
     c_fill  = 1'b0;
     if (advance) begin
       if (rotate_read) begin
-        if (iteration[0]) begin
+        if (odd_iteration) begin
           c_shift = 1'b1;
         end else begin
           b_shift = 1'b1;
         end
       end
       if (store_gain) begin
-        if (iteration[0]) begin
+        if (odd_iteration) begin
           b_shift = 1'b1;
           b_in    = {{2{store_value[31]}}, store_value[31:16], {2{store_value[15]}}, store_value[15:0]};
         end else begin
@@ -972,8 +1301,8 @@ module gain_solver
           c_in    = store_value;
         end
       end
-      if (state == S_ITER_END && small_all) begin
-        if (iteration[0]) begin
+      if (iteration_end && floor_all) begin
+        if (odd_iteration) begin
           b_fill = 1'b1;
         end else begin
           c_fill = 1'b1;
@@ -982,10 +1311,10 @@ module gain_solver
       if (inverse_store) begin
         c_shift = 1'b1;
         b_shift = 1'b1;
-        b_in    = (state == S_NORM) ? 36'd0 : {first_hold[17:0], scaled[17:0]};
+        b_in    = norm_entry ? 36'd0 : {first_hold[17:0], scaled[17:0]};
       end
-      if (state == S_FRAME_SEEK || (state == S_FRAME_VIS && count == 9'd2)) b_shift = 1'b1;
-      if (state == S_FRAME_GAIN) c_shift = 1'b1;
+      if (head_step) b_shift = 1'b1;
+      if (gain_out) c_shift = 1'b1;
     end
   end
 
@@ -1016,19 +1345,294 @@ module gain_solver
   // Control
   // ==========================================================================
 
+  // Next state of the sequencing counters
+  always_comb begin
+    state_next     = state;
+    count_next     = count;
+    slot_next      = slot;
+    period_next    = period;
+    iteration_next = iteration;
+    receiver_next  = receiver;
+    inverse_next   = inverse_phase;
+    restart        = 1'b0;
+
+    if (state != S_TERMS) begin
+      slot_next   = '0;
+      period_next = '0;
+    end
+
+    if (stop) begin
+      state_next = S_IDLE;
+    end else if (swap) begin
+      state_next     = S_DIFF_SCAN;
+      restart        = 1'b1;
+      count_next     = '0;
+      iteration_next = 5'd1;
+      receiver_next  = '0;
+      inverse_next   = 1'b0;
+    end else begin
+      case (state)
+        S_DIFF_SCAN, S_DIFF_WRITE: begin
+          count_next = count + 9'd1;
+          if (count == 9'd272) begin
+            count_next = '0;
+            restart    = 1'b1;
+            if (state == S_DIFF_WRITE) begin
+              iteration_next = 5'd1;
+              receiver_next  = '0;
+              state_next     = S_TERMS;
+            end else if (info.count_h == 16'd0 || info.count_l == 16'd0 || !nonzero) begin
+              inverse_next  = 1'b1;
+              receiver_next = '0;
+              state_next    = S_SQUARE;
+            end else begin
+              state_next = S_DIFF_WRITE;
+            end
+          end
+        end
+
+        S_TERMS: begin
+          if (slot == 3'd6) begin
+            slot_next   = '0;
+            period_next = period + 4'd1;
+          end else begin
+            slot_next = slot + 3'd1;
+          end
+          if (period == 4'd12 && slot == 3'd3) begin
+            count_next = '0;
+            restart    = 1'b1;
+            state_next = pending ? S_GAIN : S_NORM;
+          end
+        end
+
+        S_NORM: begin
+          count_next = '0;
+          restart    = 1'b1;
+          if (count == 9'd0) begin
+            if (!den_low) begin
+              count_next = 9'd1;
+              restart    = 1'b0;
+            end else if (receiver == 4'd11) begin
+              state_next = inverse_phase ? S_PORT_WAIT : S_ITER_END;
+            end else begin
+              receiver_next = receiver + 4'd1;
+              state_next    = inverse_phase ? S_SQUARE : S_TERMS;
+            end
+          end else if (inverse_phase || receiver == 4'd11) begin
+            state_next = S_DIVIDE;
+          end else begin
+            receiver_next = receiver + 4'd1;
+            state_next    = S_TERMS;
+          end
+        end
+
+        S_DIVIDE: begin
+          if (!div_busy) begin
+            count_next = '0;
+            restart    = 1'b1;
+            state_next = inverse_phase ? S_INVERSE : S_GAIN;
+          end
+        end
+
+        S_GAIN: begin
+          count_next = count + 9'd1;
+          if (count == 9'd10) begin
+            count_next = '0;
+            restart    = 1'b1;
+            state_next = (pending_receiver == 4'd11) ? S_ITER_END : S_NORM;
+          end
+        end
+
+        S_ITER_END: begin
+          count_next    = '0;
+          receiver_next = '0;
+          restart       = 1'b1;
+          if (iteration == 5'd16) begin
+            inverse_next = 1'b1;
+            state_next   = S_SQUARE;
+          end else begin
+            iteration_next = iteration + 5'd1;
+            state_next     = S_TERMS;
+          end
+        end
+
+        S_SQUARE: begin
+          count_next = count + 9'd1;
+          if (count == 9'd4) begin
+            count_next = '0;
+            restart    = 1'b1;
+            state_next = S_NORM;
+          end
+        end
+
+        S_INVERSE: begin
+          count_next = count + 9'd1;
+          if (count == 9'd6) begin
+            count_next = '0;
+            restart    = 1'b1;
+            if (receiver == 4'd11) begin
+              state_next = S_PORT_WAIT;
+            end else begin
+              receiver_next = receiver + 4'd1;
+              state_next    = S_SQUARE;
+            end
+          end
+        end
+
+        S_PORT_WAIT: begin
+          if (count == 9'd0) count_next = 9'd1;
+          if (!port_busy) begin
+            count_next = '0;
+            restart    = 1'b1;
+            state_next = S_FRAME_SEEK;
+          end
+        end
+
+        S_FRAME_SEEK: begin
+          if (inverse_head == pair_i) begin
+            count_next = '0;
+            restart    = 1'b1;
+            state_next = S_FRAME_VIS;
+          end
+        end
+
+        S_FRAME_VIS: begin
+          count_next = count + 9'd1;
+          if (count == 9'd19) begin
+            count_next = '0;
+            restart    = 1'b1;
+            if (base == 7'd65) begin
+              state_next = S_FRAME_POWER;
+            end else if (pair_j == 4'd11) begin
+              state_next = S_FRAME_SEEK;
+            end
+          end
+        end
+
+        S_FRAME_POWER: begin
+          count_next = count + 9'd1;
+          if (count == 9'd14) begin
+            count_next = '0;
+            restart    = 1'b1;
+            state_next = S_FRAME_GAIN;
+          end
+        end
+
+        S_FRAME_GAIN: begin
+          count_next = count + 9'd1;
+          if (count == 9'd11) begin
+            count_next = '0;
+            restart    = 1'b1;
+            state_next = S_FRAME_HEAD;
+          end
+        end
+
+        S_FRAME_HEAD: begin
+          count_next = count + 9'd1;
+          if (count == 9'd15) begin
+            count_next = '0;
+            restart    = 1'b1;
+            state_next = S_FINISH;
+          end
+        end
+
+        S_FINISH: begin
+          state_next = S_IDLE;
+          restart    = 1'b1;
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= S_IDLE;
-      count            <= '0;
-      slot             <= '0;
-      period           <= '0;
-      iteration        <= 5'd1;
-      receiver         <= '0;
-      inverse_phase    <= 1'b0;
+      state         <= S_IDLE;
+      count         <= '0;
+      slot          <= '0;
+      period        <= '0;
+      iteration     <= 5'd1;
+      receiver      <= '0;
+      inverse_phase <= 1'b0;
+    end else if (clear) begin
+      state         <= S_IDLE;
+      count         <= '0;
+      slot          <= '0;
+      period        <= '0;
+      iteration     <= 5'd1;
+      receiver      <= '0;
+      inverse_phase <= 1'b0;
+    end else begin
+      state         <= state_next;
+      count         <= count_next;
+      slot          <= slot_next;
+      period        <= period_next;
+      iteration     <= iteration_next;
+      receiver      <= receiver_next;
+      inverse_phase <= inverse_next;
+    end
+  end
+
+  // Selects of the gain arrays and accumulators, decoded one cycle ahead.
+  // den is final at least one cycle before the normalize state, so its
+  // small test is registered too.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      den_low       <= 1'b0;
+      odd_iteration <= 1'b1;
+      read_c        <= 1'b1;
+      rotate_read   <= 1'b0;
+      norm_entry    <= 1'b0;
+      gain_done     <= 1'b0;
+      inverse_done  <= 1'b0;
+      iteration_end <= 1'b0;
+      head_step     <= 1'b0;
+      gain_out      <= 1'b0;
+      acc_clear     <= 1'b0;
+    end else if (clear) begin
+      den_low       <= 1'b0;
+      odd_iteration <= 1'b1;
+      read_c        <= 1'b1;
+      rotate_read   <= 1'b0;
+      norm_entry    <= 1'b0;
+      gain_done     <= 1'b0;
+      inverse_done  <= 1'b0;
+      iteration_end <= 1'b0;
+      head_step     <= 1'b0;
+      gain_out      <= 1'b0;
+      acc_clear     <= 1'b0;
+    end else begin
+      den_low       <= den_small;
+      odd_iteration <= iteration_next[0];
+      read_c        <= iteration_next[0] || inverse_next;
+      if (stop) begin
+        rotate_read <= 1'b0;
+      end else if (restart) begin
+        rotate_read <= (state_next == S_TERMS);
+      end else begin
+        rotate_read <= (state == S_TERMS)
+                    && ((run_up && slot_up == 3'd6) || (period_up == 4'd0 && slot_up == 3'd1 && receiver != 4'd0));
+      end
+      norm_entry    <= !stop && restart && (state_next == S_NORM);
+      gain_done     <= !stop && !restart && (state == S_GAIN) && (count == 9'd9);
+      inverse_done  <= !stop && !restart && (state == S_INVERSE) && (count == 9'd5);
+      iteration_end <= (state_next == S_ITER_END);
+      head_step     <= (state_next == S_FRAME_SEEK) || (!stop && !restart && state == S_FRAME_VIS && count == 9'd1);
+      gain_out      <= (state_next == S_FRAME_GAIN);
+      acc_clear     <= !stop && restart && (state_next == S_TERMS || state_next == S_SQUARE);
+    end
+  end
+
+  // Datapath and status registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       base             <= '0;
       pair_i           <= '0;
       pair_j           <= '0;
       inverse_head     <= '0;
+      conj_run         <= 1'b0;
       busy             <= 1'b0;
       solve_half       <= 1'b0;
       info             <= '0;
@@ -1067,17 +1671,11 @@ module gain_solver
       first_hold       <= '0;
       second_hold      <= '0;
     end else if (clear) begin
-      state            <= S_IDLE;
-      count            <= '0;
-      slot             <= '0;
-      period           <= '0;
-      iteration        <= 5'd1;
-      receiver         <= '0;
-      inverse_phase    <= 1'b0;
       base             <= '0;
       pair_i           <= '0;
       pair_j           <= '0;
       inverse_head     <= '0;
+      conj_run         <= 1'b0;
       busy             <= 1'b0;
       solve_half       <= 1'b0;
       info             <= '0;
@@ -1123,28 +1721,17 @@ module gain_solver
 
       if (busy && cycle_count != 16'hFFFF) cycle_count <= cycle_count + 16'd1;
 
-      if (state != S_TERMS) begin
-        slot   <= '0;
-        period <= '0;
-      end
-
-      if (store_gain) small_all <= small_all && store_small;
+      if (stored) small_all <= floor_all;
 
       // A swap that meets stop starts no solve, so stop holds the solver idle
       if (stop) begin
-        state <= S_IDLE;
-        busy  <= 1'b0;
+        busy <= 1'b0;
       end else if (swap) begin
         overrun       <= busy;
         lost          <= busy;
         solve_half    <= swap_half;
         info          <= frame_info;
         busy          <= 1'b1;
-        state         <= S_DIFF_SCAN;
-        count         <= '0;
-        iteration     <= 5'd1;
-        receiver      <= '0;
-        inverse_phase <= 1'b0;
         skip          <= 1'b0;
         floor_reset   <= 1'b0;
         keep          <= 1'b0;
@@ -1159,7 +1746,6 @@ module gain_solver
       end else begin
         case (state)
           S_DIFF_SCAN, S_DIFF_WRITE: begin
-            count <= count + 9'd1;
             if (count[0] && count >= 9'd3 && count <= 9'd265) begin
               v_re_hold <= high_word;
               v_im_hold <= low_word;
@@ -1170,159 +1756,65 @@ module gain_solver
                 if (wide != 62'sd0) nonzero <= 1'b1;
               end
               if (count == 9'd272) begin
-                count <= '0;
                 if (info.count_h == 16'd0 || info.count_l == 16'd0 || !nonzero) begin
-                  skip          <= 1'b1;
-                  inverse_phase <= 1'b1;
-                  receiver      <= '0;
-                  state         <= S_SQUARE;
+                  skip <= 1'b1;
                 end else begin
                   exponent <= exponent_next;
-                  state    <= S_DIFF_WRITE;
                 end
               end
             end else begin
               if (!count[0] && count >= 9'd10 && count <= 9'd272 && !diff_done[0]) first_hold <= scaled[25:0];
-              if (count == 9'd272) begin
-                count     <= '0;
-                iteration <= 5'd1;
-                receiver  <= '0;
-                small_all <= 1'b1;
-                state     <= S_TERMS;
-              end
+              if (count == 9'd272) small_all <= 1'b1;
             end
           end
 
           S_TERMS: begin
-            if (slot == 3'd6) begin
-              slot   <= '0;
-              period <= period + 4'd1;
-            end else begin
-              slot <= slot + 3'd1;
-            end
             if (read_term && slot == 3'd5) d_hold <= table_rdata_q;
             if (read_term && slot == 3'd6) m_hold <= table_rdata_q;
-            if (period == 4'd12 && slot == 3'd3) begin
-              count <= '0;
-              state <= pending ? S_GAIN : S_NORM;
-            end
+            if (slot == 3'd6) conj_run <= (receiver > j_read);
           end
 
           S_NORM: begin
             if (count == 9'd0) begin
-              if (!den_small) begin
-                count <= 9'd1;
-              end else if (inverse_phase) begin
-                hzero <= 1'b1;
-                count <= '0;
-                if (receiver == 4'd11) begin
-                  state <= S_PORT_WAIT;
-                end else begin
-                  receiver <= receiver + 4'd1;
-                  state    <= S_SQUARE;
-                end
-              end else begin
-                keep  <= 1'b1;
-                count <= '0;
-                if (receiver == 4'd11) begin
-                  state <= S_ITER_END;
-                end else begin
-                  receiver <= receiver + 4'd1;
-                  state    <= S_TERMS;
-                end
-              end
-            end else begin
+              if (den_low && inverse_phase) hzero <= 1'b1;
+              if (den_low && !inverse_phase) keep <= 1'b1;
+            end else if (!inverse_phase) begin
               // Divider started, the next receiver's terms run meanwhile
-              count <= '0;
-              if (inverse_phase) begin
-                state <= S_DIVIDE;
-              end else begin
-                pending          <= 1'b1;
-                pending_receiver <= receiver;
-                pending_re       <= num_re;
-                pending_im       <= num_im;
-                pending_lead     <= lead;
-                if (receiver == 4'd11) begin
-                  state <= S_DIVIDE;
-                end else begin
-                  receiver <= receiver + 4'd1;
-                  state    <= S_TERMS;
-                end
-              end
-            end
-          end
-
-          S_DIVIDE: begin
-            if (!div_busy) begin
-              count <= '0;
-              state <= inverse_phase ? S_INVERSE : S_GAIN;
+              pending          <= 1'b1;
+              pending_receiver <= receiver;
+              pending_re       <= num_re;
+              pending_im       <= num_im;
+              pending_lead     <= lead;
             end
           end
 
           // The old gain is registered while the arrays hold still, which
           // keeps the receiver decode off the mean adder and floor test.
           S_GAIN: begin
-            count    <= count + 9'd1;
-            gain_old <= (pending_receiver != 4'd11) ? (iteration[0] ? gain_c[11] : b_tail) : gain_read;
+            gain_old <= (pending_receiver != 4'd11) ? (odd_iteration ? gain_c[11] : b_tail) : gain_read;
             if (count == 9'd7) first_hold <= scaled[25:0];
-            if (count == 9'd10) begin
-              pending <= 1'b0;
-              count   <= '0;
-              state   <= (pending_receiver == 4'd11) ? S_ITER_END : S_NORM;
-            end
+            if (count == 9'd10) pending <= 1'b0;
           end
 
           S_ITER_END: begin
-            count    <= '0;
-            receiver <= '0;
-            if (small_all) floor_reset <= 1'b1;
-            if (iteration == 5'd16) begin
-              inverse_phase <= 1'b1;
-              state         <= S_SQUARE;
-            end else begin
-              iteration <= iteration + 5'd1;
-              small_all <= 1'b1;
-              state     <= S_TERMS;
-            end
-          end
-
-          S_SQUARE: begin
-            count <= count + 9'd1;
-            if (count == 9'd4) begin
-              count <= '0;
-              state <= S_NORM;
-            end
+            if (floor_all) floor_reset <= 1'b1;
+            if (iteration != 5'd16) small_all <= 1'b1;
           end
 
           S_INVERSE: begin
-            count <= count + 9'd1;
             if (count == 9'd5) first_hold <= scaled[25:0];
-            if (count == 9'd6) begin
-              count <= '0;
-              if (receiver == 4'd11) begin
-                state <= S_PORT_WAIT;
-              end else begin
-                receiver <= receiver + 4'd1;
-                state    <= S_SQUARE;
-              end
-            end
           end
 
           S_PORT_WAIT: begin
-            if (count == 9'd0) begin
-              count <= 9'd1;
-              if (port_busy) begin
-                stall   <= 1'b1;
-                stalled <= 1'b1;
-              end
+            if (count == 9'd0 && port_busy) begin
+              stall   <= 1'b1;
+              stalled <= 1'b1;
             end
             if (!port_busy) begin
-              count        <= '0;
               base         <= '0;
               pair_i       <= 4'd0;
               pair_j       <= 4'd1;
               inverse_head <= '0;
-              state        <= S_FRAME_SEEK;
             end
           end
 
@@ -1332,58 +1824,28 @@ module gain_solver
             if (inverse_head == pair_i) begin
               d_hold <= {14'd0, gain_b[0][35:18]};
               m_hold <= {14'd0, gain_b[0][17:0]};
-              count  <= '0;
-              state  <= S_FRAME_VIS;
             end
           end
 
           S_FRAME_VIS: begin
-            count <= count + 9'd1;
             if (count == 9'd2) inverse_head <= (inverse_head == 4'd11) ? 4'd0 : inverse_head + 4'd1;
             if (count == 9'd3) v_re_hold <= sky_word;
             if (count == 9'd4) v_im_hold <= sky_word;
             if (count == 9'd5) first_hold <= scaled[25:0];
             if (count == 9'd6) second_hold <= scaled[25:0];
-            if (count == 9'd19) begin
-              count <= '0;
-              if (base == 7'd65) begin
-                state <= S_FRAME_POWER;
+            if (count == 9'd19 && base != 7'd65) begin
+              base <= base + 7'd1;
+              if (pair_j == 4'd11) begin
+                pair_i <= pair_i + 4'd1;
+                pair_j <= pair_i + 4'd2;
               end else begin
-                base <= base + 7'd1;
-                if (pair_j == 4'd11) begin
-                  pair_i <= pair_i + 4'd1;
-                  pair_j <= pair_i + 4'd2;
-                  state  <= S_FRAME_SEEK;
-                end else begin
-                  pair_j <= pair_j + 4'd1;
-                end
+                pair_j <= pair_j + 4'd1;
               end
             end
           end
 
-          S_FRAME_POWER: begin
-            count <= count + 9'd1;
-            if (count == 9'd14) begin
-              count <= '0;
-              state <= S_FRAME_GAIN;
-            end
-          end
-
-          S_FRAME_GAIN: begin
-            count <= count + 9'd1;
-            if (count == 9'd11) begin
-              count <= '0;
-              state <= S_FRAME_HEAD;
-            end
-          end
-
           S_FRAME_HEAD: begin
-            count <= count + 9'd1;
-            if (count == 9'd15) begin
-              count       <= '0;
-              cycles_word <= cycles_now;
-              state       <= S_FINISH;
-            end
+            if (count == 9'd15) cycles_word <= cycles_now;
           end
 
           S_FINISH: begin
@@ -1391,7 +1853,6 @@ module gain_solver
             skipped      <= skip;
             busy         <= 1'b0;
             solve_cycles <= cycles_word;
-            state        <= S_IDLE;
             if (!skip) begin
               gain_kept     <= gain_c;
               kept_exponent <= exponent;

@@ -17,106 +17,220 @@ module solver_dot #(
   input  logic signed [17:0]  y1,
 
   output logic signed [36:0]  sum,
-  output logic [TAG_BITS-1:0] tag
+  output logic [TAG_BITS-1:0] tag_ahead
 );
 
-  // Operand registers
-  // The y operands are used in 6-bit thirds. For a difference y1 is
-  // negated here: the upper thirds are complemented and the low third
-  // becomes 64 - y1[5:0], which lies in 1 to 64 and needs a seventh bit, so
-  // the thirds together give exactly -y1.
+  // Sign offset of the Booth rows
+  // Every row enters the tree with its sign bit inverted, which adds 2^k
+  // for a row whose sign is at bit k. The sum of -2^k over all 18 rows,
+  // plus the increment of the two top rows (bit 16), is added as one
+  // constant row so that no row is sign extended.
+  localparam logic [36:0] OFFSET_NONE = 37'h15_5558_0000;
+  localparam logic [36:0] OFFSET_ONE  = 37'h15_5559_0000;
+  localparam logic [36:0] OFFSET_TWO  = 37'h15_555A_0000;
+
+  function automatic logic [36:0] parity(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
+    parity = a ^ b ^ c;
+  endfunction
+
+  function automatic logic [36:0] carry(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // ==========================================================================
+  // Booth digits
+  // ==========================================================================
+
+  // y is recoded into nine radix-4 digits in -2 to 2, each held as negate,
+  // one and two flags. A difference negates the digits of y1, which gives
+  // exactly -x1 y1 without an adder.
+  logic [18:0] y0_window;
+  logic [18:0] y1_window;
+  logic [8:0]  negate0;
+  logic [8:0]  one0;
+  logic [8:0]  two0;
+  logic [8:0]  negate1;
+  logic [8:0]  one1;
+  logic [8:0]  two1;
+
+  assign y0_window = {y0, 1'b0};
+  assign y1_window = {y1, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      negate0[i] = y0_window[2*i + 2];
+      one0[i]    = y0_window[2*i + 1] ^ y0_window[2*i];
+      two0[i]    = (y0_window[2*i + 2] && !y0_window[2*i + 1] && !y0_window[2*i])
+                || (!y0_window[2*i + 2] && y0_window[2*i + 1] && y0_window[2*i]);
+      negate1[i] = y1_window[2*i + 2] ^ subtract;
+      one1[i]    = y1_window[2*i + 1] ^ y1_window[2*i];
+      two1[i]    = (y1_window[2*i + 2] && !y1_window[2*i + 1] && !y1_window[2*i])
+                || (!y1_window[2*i + 2] && y1_window[2*i + 1] && y1_window[2*i]);
+    end
+  end
+
   logic signed [17:0]  x0_q;
-  logic signed [17:0]  y0_q;
   logic signed [17:0]  x1_q;
-  logic signed [5:0]   y1_high_q;
-  logic [5:0]          y1_mid_q;
-  logic [6:0]          y1_low_q;
+  logic [8:0]          negate0_q;
+  logic [8:0]          one0_q;
+  logic [8:0]          two0_q;
+  logic [8:0]          negate1_q;
+  logic [8:0]          one1_q;
+  logic [8:0]          two1_q;
   logic [TAG_BITS-1:0] tag_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x0_q      <= '0;
-      y0_q      <= '0;
       x1_q      <= '0;
-      y1_high_q <= '0;
-      y1_mid_q  <= '0;
-      y1_low_q  <= '0;
+      negate0_q <= '0;
+      one0_q    <= '0;
+      two0_q    <= '0;
+      negate1_q <= '0;
+      one1_q    <= '0;
+      two1_q    <= '0;
       tag_q     <= '0;
     end else if (clear) begin
       x0_q      <= '0;
-      y0_q      <= '0;
       x1_q      <= '0;
-      y1_high_q <= '0;
-      y1_mid_q  <= '0;
-      y1_low_q  <= '0;
+      negate0_q <= '0;
+      one0_q    <= '0;
+      two0_q    <= '0;
+      negate1_q <= '0;
+      one1_q    <= '0;
+      two1_q    <= '0;
       tag_q     <= '0;
     end else begin
       x0_q      <= x0;
-      y0_q      <= y0;
       x1_q      <= x1;
-      y1_high_q <= subtract ? ~y1[17:12] : y1[17:12];
-      y1_mid_q  <= subtract ? ~y1[11:6] : y1[11:6];
-      y1_low_q  <= subtract ? 7'd64 - 7'(y1[5:0]) : 7'(y1[5:0]);
+      negate0_q <= negate0;
+      one0_q    <= one0;
+      two0_q    <= two0;
+      negate1_q <= negate1;
+      one1_q    <= one1;
+      two1_q    <= two1;
       tag_q     <= tag_in;
     end
   end
 
-  // Products
-  // Thirds rather than halves of y: an 18 x 9 product missed the clock by
-  // 0.37 ns after the tree (r17)
-  logic signed [23:0]  product_high0;
-  logic signed [23:0]  product_high1;
-  logic signed [24:0]  product_mid0;
-  logic signed [24:0]  product_mid1;
-  logic signed [24:0]  product_low0;
-  logic signed [25:0]  product_low1;
+  // ==========================================================================
+  // Partial product rows
+  // ==========================================================================
+
+  // Row i holds the 19-bit multiple at bit 2i. The +1 of a negated row
+  // rides in the free bits 2i - 2 of the next row, and for the top rows in
+  // the offset row.
+  logic [18:0] multiple0 [9];
+  logic [18:0] multiple1 [9];
+  logic [36:0] rows [19];
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      multiple0[i] = '0;
+      multiple1[i] = '0;
+      if (one0_q[i]) multiple0[i] = {x0_q[17], x0_q};
+      if (two0_q[i]) multiple0[i] = {x0_q, 1'b0};
+      if (one1_q[i]) multiple1[i] = {x1_q[17], x1_q};
+      if (two1_q[i]) multiple1[i] = {x1_q, 1'b0};
+      if (negate0_q[i]) multiple0[i] = ~multiple0[i];
+      if (negate1_q[i]) multiple1[i] = ~multiple1[i];
+    end
+
+    for (int i = 0; i < 9; i++) begin
+      rows[i]     = 37'({~multiple0[i][18], multiple0[i][17:0]}) << (2 * i);
+      rows[i + 9] = 37'({~multiple1[i][18], multiple1[i][17:0]}) << (2 * i);
+      if (i > 0) begin
+        rows[i][2*i - 2]     = negate0_q[i - 1];
+        rows[i + 9][2*i - 2] = negate1_q[i - 1];
+      end
+    end
+
+    case ({negate0_q[8], negate1_q[8]})
+      2'b00:   rows[18] = OFFSET_NONE;
+      2'b11:   rows[18] = OFFSET_TWO;
+      default: rows[18] = OFFSET_ONE;
+    endcase
+  end
+
+  // ==========================================================================
+  // Carry-save tree
+  // ==========================================================================
+
+  // Six levels of 3:2 counters reduce the 19 rows to two
+  logic [36:0] level1 [13];
+  logic [36:0] level2 [9];
+  logic [36:0] level3 [6];
+  logic [36:0] level4 [4];
+  logic [36:0] level5 [3];
+  logic [36:0] tree_sum;
+  logic [36:0] tree_carry;
+
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      level1[2*g]     = parity(rows[3*g], rows[3*g + 1], rows[3*g + 2]);
+      level1[2*g + 1] = carry(rows[3*g], rows[3*g + 1], rows[3*g + 2]);
+    end
+    level1[12] = rows[18];
+
+    for (int g = 0; g < 4; g++) begin
+      level2[2*g]     = parity(level1[3*g], level1[3*g + 1], level1[3*g + 2]);
+      level2[2*g + 1] = carry(level1[3*g], level1[3*g + 1], level1[3*g + 2]);
+    end
+    level2[8] = level1[12];
+
+    for (int g = 0; g < 3; g++) begin
+      level3[2*g]     = parity(level2[3*g], level2[3*g + 1], level2[3*g + 2]);
+      level3[2*g + 1] = carry(level2[3*g], level2[3*g + 1], level2[3*g + 2]);
+    end
+
+    for (int g = 0; g < 2; g++) begin
+      level4[2*g]     = parity(level3[3*g], level3[3*g + 1], level3[3*g + 2]);
+      level4[2*g + 1] = carry(level3[3*g], level3[3*g + 1], level3[3*g + 2]);
+    end
+
+    level5[0] = parity(level4[0], level4[1], level4[2]);
+    level5[1] = carry(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+
+    tree_sum   = parity(level5[0], level5[1], level5[2]);
+    tree_carry = carry(level5[0], level5[1], level5[2]);
+  end
+
+  logic [36:0]         partial_sum;
+  logic [36:0]         partial_carry;
   logic [TAG_BITS-1:0] tag_p;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_high0 <= '0;
-      product_high1 <= '0;
-      product_mid0  <= '0;
-      product_mid1  <= '0;
-      product_low0  <= '0;
-      product_low1  <= '0;
+      partial_sum   <= '0;
+      partial_carry <= '0;
       tag_p         <= '0;
     end else if (clear) begin
-      product_high0 <= '0;
-      product_high1 <= '0;
-      product_mid0  <= '0;
-      product_mid1  <= '0;
-      product_low0  <= '0;
-      product_low1  <= '0;
+      partial_sum   <= '0;
+      partial_carry <= '0;
       tag_p         <= '0;
     end else begin
-      product_high0 <= x0_q * $signed(y0_q[17:12]);
-      product_high1 <= x1_q * y1_high_q;
-      product_mid0  <= x0_q * $signed({1'b0, y0_q[11:6]});
-      product_mid1  <= x1_q * $signed({1'b0, y1_mid_q});
-      product_low0  <= x0_q * $signed({1'b0, y0_q[5:0]});
-      product_low1  <= x1_q * $signed({1'b0, y1_low_q});
+      partial_sum   <= tree_sum;
+      partial_carry <= tree_carry;
       tag_p         <= tag_q;
     end
   end
 
+  // ==========================================================================
   // Sum
+  // ==========================================================================
+
+  // The tag leaves one cycle ahead of its sum, for the user to decode
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum <= '0;
-      tag <= '0;
     end else if (clear) begin
       sum <= '0;
-      tag <= '0;
     end else begin
-      sum <= (37'(product_high0) <<< 12)
-           + (37'(product_high1) <<< 12)
-           + (37'(product_mid0) <<< 6)
-           + (37'(product_mid1) <<< 6)
-           + 37'(product_low0)
-           + 37'(product_low1);
-      tag <= tag_p;
+      sum <= $signed(partial_sum + partial_carry);
     end
   end
+
+  assign tag_ahead = tag_p;
 
 endmodule
