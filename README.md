@@ -27,8 +27,15 @@ density, clock skew and metal density still miss, and each miss stands in
 `signoff/pending` with its figure and cause.
 
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
-from a report, a review or a failing test. Commits after it change the
-testbench, the flow, the constraints and the sign-off configuration only.
+from a report, a review or a failing test. One such change was made at
+a9b5f40, because run r24 missed setup at the slow corner by 1.330 ns on
+57 endpoints, all in the gain solver: the dot-product unit now forms its
+products as Booth rows in carry-save form and adds them in a stage of
+their own, and the solver's operand, gain-array and accumulator selects
+are decoded one cycle ahead into registers. Latency, frame contents and
+the solve length (22,218 cycles) are unchanged. Other commits after the
+freeze change the testbench, the flow, the constraints and the sign-off
+configuration only.
 
 Targets against measured results are given in the following table. Each
 figure names its run. Run r24 is the committed flow (stages of 8711dc4,
