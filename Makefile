@@ -54,9 +54,9 @@ $(STAMPS)/cts.sum: $(STAGES)/6_repair.odb FORCE
 $(STAMPS)/scan_hold.sum: $(STAGES)/7_1_cts.odb FORCE
 	$(call stamp,$(STAGES)/7_1_cts.odb flow/scan_hold.tcl flow/array_group.tcl $(VIEWS) $(SDC))
 $(STAMPS)/groute.sum: $(STAGES)/7_2_scan_hold.odb FORCE
-	$(call stamp,$(STAGES)/7_2_scan_hold.odb flow/global_route.tcl flow/array_group.tcl $(VIEWS) $(SDC))
+	$(call stamp,$(STAGES)/7_2_scan_hold.odb flow/global_route.tcl flow/decap.tcl flow/array_group.tcl $(VIEWS) $(SDC))
 $(STAMPS)/droute.sum: $(STAGES)/8_1_global_route.odb FORCE
-	$(call stamp,$(STAGES)/8_1_global_route.odb flow/detail_route.tcl $(VIEWS))
+	$(call stamp,$(STAGES)/8_1_global_route.odb flow/detail_route.tcl flow/decap.tcl $(VIEWS))
 $(STAMPS)/eco.sum: $(STAGES)/8_2_detail_route.odb FORCE
 	$(call stamp,$(STAGES)/8_2_detail_route.odb flow/eco.tcl $(VIEWS) $(SDC))
 $(STAMPS)/final.sum: $(STAGES)/9_eco.odb FORCE

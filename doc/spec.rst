@@ -583,14 +583,30 @@ drive only the scan inputs of the chains.
 ---------------
 
 Each clock has one tree from the core side of its pad. Leaf clusters hold
-at most eight sinks, because of the cells' fanout limit of 8. The tree
-builder treats clock gates and SRAM clock pins as sinks of their own and
-does not balance them, so the clock stage measures the arrivals at the
-slow corner and adds buffers in front of each clock gate and each SRAM
-clock pin until their mean arrival meets the median of the ungated
-registers. Every clock net that drives no register or SRAM clock pin is a
-trunk net and carries the rule ``clock_trunk``, given in the following
-table. Leaf nets keep the default rule.
+at most eight sinks, because of the cells' fanout limit of 8, and a tree
+net that still has more loads is split by position behind buffers of its
+own. A register more than 200 um from its tree buffer is moved to the
+nearest leaf of the same tree. The tree builder treats clock gates, the
+inverter of each falling-edge group and SRAM clock pins as sinks of their
+own and does not balance them, so the clock stage measures the arrivals
+at the slow corner and adds buffers in front of each of them until the
+mean arrival below it meets the median of the clock's other registers.
+
+The input pads fall about 0.66 ns slower than they rise at the slow
+corner, so a falling-edge register is that much later than a rising-edge
+register at the same depth of the tree. Each falling-edge group therefore
+has one inverter (``sg13g2_inv_8``), which the clock stage moves up its
+tree to the first net that is early enough. The clk scan heads take
+their clock from the second level of the tree. The rx_clk and spi_sclk
+inverters take it from the pad's own net, beside the root buffer, and
+while such an inverter is still late the balance buffers go in front of
+the root buffer instead, which delays the rising-edge branch.
+
+Every clock net that drives no register or SRAM clock pin is a trunk net
+and carries the rule ``clock_trunk``, given in the following table. The
+rule doubles the minimum width and spacing, to hold the trunks' current
+density within the electromigration limit over the chip's 15-year life.
+Leaf nets keep the default rule.
 
 =============  ==============  ==============
 Layer          Width           Spacing
@@ -599,10 +615,15 @@ Metal1         0.32 um         0.36 um
 Metal2 to 5    0.40 um         0.42 um
 =============  ==============  ==============
 
+A cell's pin is narrower than the trunk rule, so a trunk wire may narrow
+to the default width in the segment that reaches a pin, inside the
+boundary of that pin's cell. A narrowed trunk segment anywhere else is an
+error.
+
 The targets are at most 0.6 ns of skew and 3.5 ns of insertion delay from
 the pad at the slow corner. They are measured on the routed database by
-``scripts/clock_tree.tcl``, which also reads the width of every trunk
-wire.
+``scripts/clock_tree.tcl``, which also checks that every trunk net
+carries the rule and lists every narrowed trunk segment with its cell.
 
 9 Power grid
 ============
@@ -621,6 +642,7 @@ TopMetal1       V          7.0 um       75.6 um    straps
 Metal5          H          1.6 um       75.6 um    stripes between rails, halved over the array
 Metal5          H          2.0 um       20 um      across the SRAM supply pins
 Metal4          V          1.2 um       75.6 um    rails up to Metal5
+Metal4          V          1.2 um       pair       0.5 um inside every row end, 0.8 um gap
 Metal1          H          0.44 um      3.78 um    rails
 ==============  =========  ===========  =========  =========================================
 
@@ -628,10 +650,40 @@ The SRAM pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` run upright on Metal4,
 ``VDD!`` below ``VDDARRAY!`` at the same x, so the 20 um Metal5 pitch
 crosses both. Signals route on Metal1 to Metal5.
 
-Empty sites are filled with plain fill cells. Decap cells are not used,
-because once routed they break the Metal1 spacing rule M1.b. The array's
-supply therefore relies on the halved Metal5 stripe pitch over its
-region.
+The core grid keeps 10 um from the sides and bottom of each SRAM and 5 um
+from its top, so that the first rail above every SRAM meets each Metal4
+stripe. A Metal4 pair stands at every row end (the core edges, both sides
+of the spine and the rows beside the frame buffer and the solver SRAM),
+so that no rail end is fed from one side only. The TopMetal2 straps are
+carried on to the west and east sides of the ring, where pdngen stops
+them 2 um short, except where a shape of the other net lies within 3 um.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) take the free
+sites of the array region and of the spine around the dump adder, and
+plain fill cells take the rest. ``flow/decap.tcl`` places both after
+global routing and repair and before detailed routing, because decap
+cells placed after detailed routing broke the Metal1 spacing rule M1.b.
+The Liberty gives no capacitance for these cells, so it is taken from the
+kit's SPICE models at 1.2 V and 25 C (17.9 fF for ``sg13g2_decap_4`` and
+35.5 fF for ``sg13g2_decap_8``). The decap placed on run r24's global-routing
+database is given in the following table.
+
+======  ==============================  ======  ===========
+Region  Extent (x by y, um)             Cells   Capacitance
+======  ==============================  ======  ===========
+array   393.1-1660.2 by 1151.0-1614.4   7,205   219 pF
+spine   1106.4-1402.6 by 519.2-1147.8   6,966   224 pF
+total                                   14,171  443 pF
+======  ==============================  ======  ===========
+
+The final GDS is filled inside the seal ring on every layer from Activ to
+TopMetal2. Activ and GatPoly fill is kept 1.6 um from every cell and row.
+Metal1 to Metal5 fill also covers the pad ring and the SRAMs, because
+their layouts carry no fill blockage. It consists of square tiles on a
+lattice from the die's origin, chosen per layer to keep the layer under
+52% density, and of pieces 1.0 um to 5.0 um wide in the gaps between
+routes. Every metal fill shape is kept 0.42 um from metal and from other
+fill.
 
 Every pad carries the core supply buses through the ring, and the grid
 joins the core ring to those buses with straps along each pad row. For

@@ -22,7 +22,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {![check_antennas -report_file $reports/antenna_$round.rpt]} break
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  source $::env(PROJECT_ROOT)/flow/decap.tcl
   detailed_route \
     -output_drc $reports/route_drc_$round.rpt \
     -droute_end_iter 64 \

@@ -88,9 +88,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
-# Plain fill only: decap cells break Metal1 spacing (M1.b) once routed
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+# Decap over the array and the dump adder, fill elsewhere, before detailed
+# routing so that the router sees them
+source $::env(PROJECT_ROOT)/flow/decap.tcl
 
 # ----------------------------------------------------------------------------
 # Reports
