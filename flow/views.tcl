@@ -18,11 +18,14 @@ proc read_physical_views {} {
   foreach macro $macros { read_lef $kit/sg13g2_sram/lef/$macro.lef }
 }
 
+# The standard cells' Liberty is the platform's, as in synthesis and
+# sign-off. The kit's newer release read 0.17 ns slower on r24's worst
+# path, so the flow repaired against other delays than sign-off judged.
 # Slow corner first: it is the one repaired and reported. The typical
 # corner is loaded for its slew limits, which the bank SRAMs' address pins
 # missed with only slow and fast loaded (r24).
 proc read_timing_views {} {
-  global kit macros
+  global kit platform macros
   define_corners slow typ fast
   set files {
     slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
@@ -31,15 +34,57 @@ proc read_timing_views {} {
   }
   dict for {corner names} $files {
     lassign $names cells pads sram
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+    read_liberty -corner $corner $platform/lib/$cells.lib
     read_liberty -corner $corner $kit/sg13g2_io/lib/$pads.lib
     foreach macro $macros { read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$sram.lib }
   }
 }
 
+# Per-um values of the extracted r24 layout at slow, where sign-off scales
+# every capacitance by 1.12. Typical and fast take 1.00 and 0.88 of nominal,
+# and a session with other corners gets the slow values.
+# Metal4 and Metal5 use the capacitance of the long solver nets in the bank
+# channels, whose coupling at minimum spacing the chip-wide means of 0.18 and
+# 0.19 fF/um miss. Placement wires include 8% of routing detour and, in
+# resistance, the vias of nets over 300 um.
 proc set_parasitic_estimates {} {
-  global platform
-  source $platform/setRC.tcl
+  set layers {
+    Metal1  0.69e-3  1.70e-4
+    Metal2  0.44e-3  1.90e-4
+    Metal3  0.44e-3  1.97e-4
+    Metal4  0.44e-3  2.10e-4
+    Metal5  0.44e-3  2.10e-4
+  }
+  set cuts {
+    Via1     20.0e-3
+    Via2     20.0e-3
+    Via3     20.0e-3
+    Via4     20.0e-3
+    TopVia1   4.0e-3
+    TopVia2   2.2e-3
+  }
+  set wires {
+    signal  1.20e-3  2.15e-4
+    clock   3.06e-3  1.66e-4
+  }
+
+  set scales {slow 1.000 typ 0.893 fast 0.786}
+
+  foreach corner [get_scenes] {
+    set scale 1.000
+    if {[dict exists $scales $corner]} { set scale [dict get $scales $corner] }
+    foreach {layer resistance capacitance} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {via resistance} $cuts {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+    foreach {kind resistance capacitance} $wires {
+      set_wire_rc -corner $corner -$kind -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+  }
 }
 
 proc read_constraints {} {
