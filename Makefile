@@ -239,7 +239,7 @@ FINAL_DB  := $(STAGES)/final.odb
 NETLIST   ?= $(STAGES)/final.v
 FULL_RUN  := $(SCRATCH)/erlcorr
 CHECKS    := check-final clock-tree current-density bonding-list power-sources scan-flush reset-x
-BAD_CHECKS := check-floorplan-bad clock-tree-bad current-density-bad bonding-list-bad scan-flush-bad reset-x-bad
+BAD_CHECKS := check-floorplan-bad clock-tree-bad clock-tree-narrow-bad current-density-bad bonding-list-bad scan-flush-bad reset-x-bad
 
 .PHONY: checks $(CHECKS) $(BAD_CHECKS)
 
@@ -257,6 +257,15 @@ clock-tree-bad: $(FINAL_DB)
 	grep -q '^FAIL trunk nets without a rule of twice the minimum width and spacing: 1 ' $(REPORTS)/clock_tree_bad.log
 	grep -q '^FAIL trunk nets with segments under twice the minimum width: ' $(REPORTS)/clock_tree_bad.log
 	tail -1 $(REPORTS)/clock_tree_bad.log | grep -q '^FAIL clock_tree: '
+
+# Must fail on a narrow trunk segment outside any pin's cell, and on
+# nothing about the rule
+clock-tree-narrow-bad: $(FINAL_DB)
+	@mkdir -p $(REPORTS)
+	! DB=$(FINAL_DB) CASE=tests/cases/bad_clock_tree_narrow.tcl $(OPENROAD) scripts/clock_tree.tcl > $(REPORTS)/clock_tree_narrow_bad.log 2>&1
+	grep -Eq '^\S+ +Metal3 +0\.200 .* outside$$' $(REPORTS)/clock_tree_narrow_bad.log
+	! grep -q '^FAIL trunk nets without a rule' $(REPORTS)/clock_tree_narrow_bad.log
+	tail -1 $(REPORTS)/clock_tree_narrow_bad.log | grep -q '^FAIL clock_tree: '
 
 current-density: $(FINAL_DB)
 	DB=$(FINAL_DB) CURRENTS=$(FULL_RUN)/ir openroad -python -exit -no_init scripts/current_density.py

@@ -15,7 +15,7 @@ set files {
 lassign [dict get $files $corner] cells pads sram
 
 read_db $::env(IN_DB)
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $platform/lib/$cells.lib
 read_liberty $kit/sg13g2_io/lib/$pads.lib
 foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/${macro}_$sram.lib }
 

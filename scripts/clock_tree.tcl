@@ -264,8 +264,9 @@ proc judge_rule {rule} {
   return $good
 }
 
-# Width of every path segment: the rule's width for its layer, else the
-# layer's default. Patches and virtual wires are counted, not judged.
+# Width and both ends of every path segment: the rule's width for its
+# layer, else the layer's default. Patches and virtual wires are counted,
+# not judged.
 proc segments {net} {
   set found {}
   set patches 0
@@ -303,7 +304,7 @@ proc segments {net} {
       $odb::dbWireDecoder_POINT - \
       $odb::dbWireDecoder_POINT_EXT {
         set point [lrange [$decoder getPoint] 0 1]
-        if {$layer ne "NULL" && $last ne {} && $point ne $last} { lappend found [list $width [$layer getName] {*}$last] }
+        if {$layer ne "NULL" && $last ne {} && $point ne $last} { lappend found [list $width $layer {*}$last {*}$point] }
         set last $point
       } \
       $odb::dbWireDecoder_RECT {
@@ -312,6 +313,18 @@ proc segments {net} {
   }
   return [list $found $patches]
 }
+
+# The cell of one of the net's pins that holds the whole segment, or NULL
+proc pin_cell {net x1 y1 x2 y2} {
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {min($x1, $x2) >= [$box xMin] && max($x1, $x2) <= [$box xMax] &&
+        min($y1, $y2) >= [$box yMin] && max($y1, $y2) <= [$box yMax]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc um {value} { return [format %.3f [expr {$value / double($::dbu)}]] }
 
 set trunk_nets {}
 foreach clock $clocks {
@@ -323,7 +336,10 @@ foreach clock $clocks {
 
 set unruled {}
 set unrouted {}
-set narrow {}
+set narrowed {}
+set outside {}
+set access 0
+set longest {0 none}
 set patches 0
 set lines {}
 foreach entry $trunk_nets {
@@ -348,31 +364,50 @@ foreach entry $trunk_nets {
   lassign [lindex $found 0] least least_layer
   lassign [lindex $found end] most most_layer
   foreach segment $found {
-    lassign $segment width layer x y
-    set layer [$tech findLayer $layer]
-    if {$layer ni $routing || $width < 2 * [$layer getWidth]} {
-      lappend narrow [format "%s %.3f um on %s at (%.3f, %.3f)" $name [expr {$width / double($dbu)}] \
-        [$layer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      break
+    lassign $segment width layer x1 y1 x2 y2
+    if {$layer in $routing && $width >= 2 * [$layer getWidth]} continue
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set cell [pin_cell $net $x1 $y1 $x2 $y2]
+    set text [format "%s %s um on %s from (%s, %s) to (%s, %s)" $name [um $width] [$layer getName] \
+      [um $x1] [um $y1] [um $x2] [um $y2]]
+    if {$cell eq "NULL"} {
+      lappend outside $text
+      set place outside
+    } else {
+      incr access
+      if {$length > [lindex $longest 0]} { set longest [list $length $text] }
+      set place "in [$cell getName]"
     }
+    lappend narrowed [format "%-40s %-7s %6s %10s %10s %10s %10s %8s  %s" $name [$layer getName] [um $width] \
+      [um $x1] [um $y1] [um $x2] [um $y2] [um $length] $place]
   }
   lappend lines [format "%-40s %-9s %-14s %8d %9.3f %-8s %9.3f %-8s" $name $clock $rule_name [llength $found] \
-    [expr {$most / double($dbu)}] $most_layer [expr {$least / double($dbu)}] $least_layer]
+    [expr {$most / double($dbu)}] [$most_layer getName] [expr {$least / double($dbu)}] [$least_layer getName]]
 }
 
 puts ""
 puts [format "%-40s %-9s %-14s %8s %18s %18s" "trunk net" clock rule segments "widest (um)" "narrowest (um)"]
 foreach line $lines { puts $line }
+
+# A pin is narrower than the trunk rule, so the segment that reaches it
+# may narrow inside the pin's own cell. Anywhere else it fails.
+puts ""
+puts "narrowed trunk segments, under twice the minimum width"
+puts [format "%-40s %-7s %6s %10s %10s %10s %10s %8s  %s" "trunk net" layer width "x1 (um)" "y1 (um)" \
+  "x2 (um)" "y2 (um)" "length" place]
+foreach line $narrowed { puts $line }
 puts ""
 puts "trunk nets [llength $trunk_nets], patches counted but not judged $patches"
+puts "narrowed trunk segments [llength $narrowed]: $access for pin access inside the pin's cell, [llength $outside] outside"
+if {$access} { puts "longest pin access segment [um [lindex $longest 0]] um: [lindex $longest 1]" }
 
 if {![llength $trunk_nets]} { fail "no trunk net found" }
 if {[llength $unruled]} { fail "trunk nets without a rule of twice the minimum width and spacing: [llength $unruled] ([lrange $unruled 0 2])" }
 if {[llength $unrouted]} { fail "trunk nets without a routed wire: [llength $unrouted] ([lrange $unrouted 0 2])" }
-if {[llength $narrow]} { fail "trunk nets with segments under twice the minimum width: [llength $narrow] ([join [lrange $narrow 0 2] {, }])" }
+if {[llength $outside]} { fail "trunk nets with segments under twice the minimum width: [llength $outside] outside a pin's cell ([join [lrange $outside 0 2] {, }])" }
 
 if {$errors} {
   puts "FAIL clock_tree: $errors failures"
   exit 1
 }
-puts "PASS clock_tree: clk skew [ns $skew] ns, insertion delay [ns $latest] ns, [llength $trunk_nets] trunk nets at twice the minimum width"
+puts "PASS clock_tree: clk skew [ns $skew] ns, insertion delay [ns $latest] ns, [llength $trunk_nets] trunk nets at twice the minimum width outside the pins' cells"
