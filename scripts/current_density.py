@@ -15,6 +15,7 @@ import openroad
 # the mission's life
 SCALE = 1.25
 DERATE = 0.60
+CORE_SUPPLY = 1.20
 BUCKET_UM = 50.0
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -203,6 +204,65 @@ class Shapes:
         return found
 
 
+
+# ----------------------------------------------------------------------------
+# Feed points and static drop
+# ----------------------------------------------------------------------------
+
+def read_feeds(path):
+    if not os.path.isfile(path):
+        stop(f"{path} does not exist")
+    feeds = {}
+    text = open(path).read()
+    for name, body in re.findall(r"sources\.(\w+)\s*=\s*\[(.*?)\n\]", text, re.S):
+        feeds[name] = [(layer, float(x), float(y))
+                       for layer, x, y in re.findall(r'\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]', body)]
+    if not feeds:
+        stop(f"{path} lists no feed point")
+    return feeds
+
+
+def report_drop(name, stem, feeds, ground):
+    log = stem + ".log"
+    voltages = stem + ".voltage.csv"
+    for path in (log, voltages):
+        if not os.path.isfile(path):
+            fail(f"{name}: {path} does not exist")
+            return
+    figures = {}
+    for line in open(log):
+        match = re.match(r"\s*(Total power|Supply voltage)\s*:\s*([-+\d.eE]+)", line)
+        if match:
+            figures[match.group(1)] = float(match.group(2))
+    if len(figures) != 2:
+        fail(f"{name}: {log} gives no total power and supply voltage")
+        return
+    # A ground net's drop is given against the core supply
+    supply = figures["Supply voltage"] if not ground else CORE_SUPPLY
+    worst = None
+    with open(voltages, newline="") as stream:
+        reader = csv.reader(stream)
+        next(reader, None)
+        for line, row in enumerate(reader, start=2):
+            try:
+                volts = float(row[5])
+                point = (row[0], float(row[3]), float(row[4]))
+            except (ValueError, IndexError):
+                stop(f"{voltages} line {line} not understood: {','.join(row)}")
+            drop = volts if ground else supply - volts
+            if worst is None or drop > worst[0]:
+                worst = (drop, point)
+    if worst is None:
+        fail(f"{name}: {voltages} holds no node")
+        return
+    print(f"\n{name}: {figures['Total power'] * 1e3:.1f} mW at {figures['Supply voltage']:.2f} V, fed at {len(feeds)} points")
+    for layer, x, y in feeds:
+        print(f"  feed      {layer} at ({x:.2f}, {y:.2f})")
+    drop, (instance, x, y) = worst
+    print(f"  worst drop {drop * 1e3:.1f} mV ({drop / supply:.3%} of {supply:.2f} V) at "
+          f"{instance} ({x:.2f}, {y:.2f})")
+
+
 # ----------------------------------------------------------------------------
 # Currents of one net
 # ----------------------------------------------------------------------------
@@ -268,7 +328,8 @@ def check_net(name, path, shapes, cuts_between, kinds, limits, dbu):
         limit = DERATE * lookup(limits[cut], entry["area"] / dbu / dbu)
         ratio = per_cut / limit
         at = (entry["at"][0] / dbu, entry["at"][1] / dbu)
-        item = (ratio, per_cut, limit, f"{cut} x {entry['cuts']} cuts", at)
+        item = (ratio, per_cut, limit,
+                f"{cut} x {entry['cuts']} cuts, {entry['current'] * 1e3 * SCALE:.4f} mA in all", at)
         if worst_via is None or ratio > worst_via[0]:
             worst_via = item
         if ratio > 1.0:
@@ -281,7 +342,7 @@ def check_net(name, path, shapes, cuts_between, kinds, limits, dbu):
             continue
         ratio, current, limit, where, at = item
         unit = "mA" if label == "worst wire" else "mA per cut"
-        print(f"  {label:<10} {ratio:6.3f} of the limit, {current:.4f} {unit} against {limit:.4f}, "
+        print(f"  {label:<10} {ratio:6.3f} of {DERATE:.0%} of the LEF limit, {current:.4f} {unit} against {limit:.4f}, "
               f"{where} at ({at[0]:.3f}, {at[1]:.3f})")
     if unplaced:
         fail(f"{name}: {len(unplaced)} segments lie on no wire, pin or via of the net, e.g. lines {unplaced[:3]}")
@@ -336,12 +397,18 @@ def main():
         if file_name.endswith(".current.csv") and file_name[:-len(".current.csv")] not in names:
             fail(f"{file_name} names no supply net with a grid")
 
+    feeds = read_feeds(os.environ.get("FEEDS") or "signoff/erlcorr.power.toml")
+    print(f"IR drop at 1.0 times the peak window's power against 1.6% (2% at {SCALE} times); "
+          f"wire and via currents below are multiplied by {SCALE}")
+
     judged = []
     for net in sorted(nets, key=lambda net: net.getName()):
-        path = os.path.join(folder, re.sub(r"[^\w.!-]", "_", net.getName()) + ".current.csv")
+        stem = os.path.join(folder, re.sub(r"[^\w.!-]", "_", net.getName()))
+        path = stem + ".current.csv"
         if not os.path.isfile(path):
             fail(f"{net.getName()}: {path} does not exist")
             continue
+        report_drop(net.getName(), stem, feeds.get(net.getName(), []), net.getSigType() == "GROUND")
         shapes = Shapes(block, net, dbu)
         worst_wire, worst_via = check_net(net.getName(), path, shapes, cuts_between, kinds, limits, dbu)
         judged.append((net.getName(), worst_wire, worst_via))
