@@ -573,9 +573,9 @@ The tester changes a scan input at the clock edge on the pins, about 3 ns
 before that edge reaches the registers, so a rising-edge chain head would
 need that much delay for hold. The functional bound on the same path
 (7.5 ns from the 5.0 ns input delay) leaves no room for it. Each clk chain
-therefore starts at a falling-edge register beside its input pad
-(``u_scan_head_k``), which samples the input half a shift cycle after it
-changes. The rx_clk and spi_sclk chains already start with falling-edge
+therefore starts at a falling-edge register at the west edge of the core,
+nearest its input pad (``u_scan_head_k``), which samples the input half a
+shift cycle after it changes. The rx_clk and spi_sclk chains already start with falling-edge
 registers. In operation these six registers capture ``rx_data[5:0]`` and
 drive only the scan inputs of the chains.
 
@@ -643,6 +643,7 @@ Metal5          H          1.6 um       75.6 um    stripes between rails, halved
 Metal5          H          2.0 um       20 um      across the SRAM supply pins
 Metal4          V          1.2 um       75.6 um    rails up to Metal5
 Metal4          V          1.2 um       pair       0.5 um inside every row end, 0.8 um gap
+Metal4          V          1.2 um       75.6 um    between those stripes over the frame buffer
 Metal1          H          0.44 um      3.78 um    rails
 ==============  =========  ===========  =========  =========================================
 
@@ -654,7 +655,10 @@ The core grid keeps 10 um from the sides and bottom of each SRAM and 5 um
 from its top, so that the first rail above every SRAM meets each Metal4
 stripe. A Metal4 pair stands at every row end (the core edges, both sides
 of the spine and the rows beside the frame buffer and the solver SRAM),
-so that no rail end is fed from one side only. The TopMetal2 straps are
+so that no rail end is fed from one side only. Over the frame buffer's
+width the Metal4 pitch is halved, because the rows between the east bank
+column and the frame buffer reach Metal4 only through short pieces. The
+TopMetal2 straps are
 carried on to the west and east sides of the ring, where pdngen stops
 them 2 um short, except where a shape of the other net lies within 3 um.
 
@@ -707,23 +711,32 @@ Database               Script                      Work
                                                    array region
 ``3_scan.odb``         ``flow/scan.tcl``           scan flip-flops, before the grid
 ``4_pdn.odb``          ``flow/pdn.tcl``            ring, straps, rails, SRAM grid
-``5_1_place_global``   ``flow/place.tcl``          tie cells, reset and enable trees, global placement
+``5_1_place_global``   ``flow/place.tcl``          tie cells, timing- and routability-driven placement
 ``5_2_scan_stitch``    ``flow/stitch.tcl``         eight chains by location
 ``5_3_place_detail``   ``flow/detail.tcl``         legalization
-``6_repair.odb``       ``flow/repair.tcl``         electrical and setup repair at the slow corner
-``7_1_cts.odb``        ``flow/cts.tcl``            clock trees, gate and SRAM balance, trunk rule,
-                                                   setup and hold repair on propagated clocks
-``7_2_scan_hold.odb``  ``flow/scan_hold.tcl``      hold repair with the scan-mode constraints
+``6_repair.odb``       ``flow/repair.tcl``         buffers at the single-port SRAM outputs,
+                                                   electrical and setup repair
+``7_1_cts.odb``        ``flow/cts.tcl``            clock trees, inverters moved up the trees,
+                                                   balance of gates, inverted branches and SRAM
+                                                   clock pins, trunk rule, setup and hold repair
+                                                   on propagated clocks
+``7_2_scan_hold.odb``  ``flow/scan_hold.tcl``      hold repair with the scan-mode constraints and
+                                                   a margin on rx_data into the rx_clk registers
 ``8_1_global_route``   ``flow/global_route.tcl``   tracks, global routing, repair, antenna diodes,
-                                                   fill cells
+                                                   decap and fill cells (``flow/decap.tcl``)
 ``8_2_detail_route``   ``flow/detail_route.tcl``   detailed routing, antenna check
 ``9_eco.odb``          ``flow/eco.tcl``            extracted timing, last repair, incremental routing
 ``final.odb``          ``flow/final.tcl``          final database, DEF and netlist
 ``final.gds``          ``flow/finish_gds.py``      stream, seal ring and fill
 =====================  ==========================  ==================================================
 
-Repair loads the slow and fast corners. Global placement is driven by
-wirelength only, because the timing-driven mode aborts on this design.
+Every stage loads the slow, typical and fast corners with the platform's
+standard-cell Liberty, which synthesis and sign-off read too. The
+parasitic estimates use per-um values taken from the extraction of run
+r24 (``runs/r24_paths.rst``). Global placement is timing- and
+routability-driven. Its timing mode aborted in the timer while the
+netlist held the buffer trees of a pre-placement repair, so no buffers go
+in before it.
 The routing tracks of Metal1 to Metal5 are laid on the cells' pin grid
 (0.48 um across, 0.42 um up) before global routing.
 
