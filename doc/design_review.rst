@@ -68,7 +68,26 @@ R19    M    A skipped solve sent its own counts and e    Header words 6 and 7 ca
 R20    M    A soft reset one cycle after ctl_sync rose   The soft reset starts in cycle 0 of a slot,     test=resets, every run
             made a 7.5 ns sync pulse.                    so control outputs change at slot boundaries.
 R21    S    In scan shift a rising-edge chain head sees  Each clk chain starts at a falling-edge         scan flush, r23
-            the tester's input change 3 ns of tree       register beside its scan input pad.             scan-mode slack, r23
-            later. The hold delay it needs breaks the
-            7.5 ns functional bound of the same path.
+            the tester's input change 3 ns of tree       register at the core's west edge. Its clock     scan-mode slack, r23
+            later. The hold delay it needs breaks the    inverter moves up the tree to a net early       clock skew and insertion
+            7.5 ns functional bound of the same path.    enough, so the heads balance with the rest.     delay, r25
+R22    S    Setup at slow missed by 1.330 ns in the      Booth rows in carry-save form with a final      sign-off slack, r25
+            solver's dot product and operand selects     adder stage of their own. Selects decoded one   test=workload (cycles)
+            once routed (r24).                           cycle ahead into registers.
+R23    M    Scan capture from rx_data into the rx_clk    Those paths get 0.30 ns of hold uncertainty     scan-mode slack, r25
+            registers lost 0.225 ns of hold in routing   in the scan hold repair, the other shift
+            (r24).                                       paths keep 0.10 ns.
+R24    S    The frame buffer's outputs drove 105 fF      A buffer at every single-port SRAM output.      electrical sign-off, r25
+            against 64 fF, and bank address pins missed  Repair with slow, typical and fast loaded.
+            their typical and fast slew limits (r24).
+R25    S    rx_clk's falling-edge capture registers      One inverter per falling-edge group, moved up   clocks sign-off, r25
+            arrived 0.7 ns late through cloned leaf      its tree and balanced against the rising
+            inverters, over the port skew limit (r24).   branch.
+R26    S    The first rail above every SRAM lost half    5 um grid halo at the SRAM tops, Metal4 pairs   ir sign-off, current
+            its Metal4 vias, and the west and east pads  at every row end, TopMetal2 straps carried      density, r25
+            fed the core through the Metal5 stripe ends  on to the ring.
+            (1.632% drop, 1.36 of the current limit).
+R27    M    The array's pre-accumulators switch every    Decap in the free sites of the array and        drc sign-off, r25
+            cycle and the flow placed no decap.          around the dump adder, before detailed
+                                                         routing.
 =====  ===  ===========================================  ==============================================  =======================
