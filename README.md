@@ -85,8 +85,24 @@ whole sign-off and then the project's own checks (`make checks`): clock
 skew, insertion delay and trunk widths, supply current density, the
 bonding list, the feed points, the scan flush, the four-state reset
 simulation and the final floorplan check, each with a case that must
-fail. `make views` writes the hand-off views (GDS, LEF, Liberty per
-corner, netlist, SPEF, SDC and the bonding list) into `build/views`.
+fail. `make views` writes the hand-off views into `build/views`. They are
+listed in the following table.
+
+| View                                      | File                                   | Command                                 |
+|-------------------------------------------|----------------------------------------|-----------------------------------------|
+| GDS with pads, seal ring and fill         | `erlcorr.gds`                          | `make gds`, copied by `make views`      |
+| Chip LEF (outline and bond pads)          | `erlcorr.lef`                          | `make views`                            |
+| Liberty, one session per corner           | `erlcorr_{slow,typ,fast}.lib`          | `make views`                            |
+| Netlist without physical cells            | `erlcorr.v`                            | `make views`                            |
+| Netlist with physical cells and supplies  | `erlcorr_physical.v`                   | `make views`                            |
+| SPEF per corner                           | `erlcorr_{slow,typ,fast}.spef`         | `make views`                            |
+| SDC per mode                              | `erlcorr_func.sdc`, `erlcorr_scan.sdc` | `make views`                            |
+| Bonding list                              | `bonding_list.csv`                     | `make bonding-list`                     |
+| Power by rail and unit                    | `reports/power.rpt`                    | `make power-report`, after `make signoff` |
+| Static drop per rail                      | `reports/VDD.log`, `VSS.log`, `*.csv`  | `make signoff`, copied by `make views`  |
+| Supply current density                    | `reports/current_density.rpt`          | `make views`                            |
+
+The package and board view of the chip is in `doc/integration.rst`.
 
 ## Tools
 
@@ -131,10 +147,17 @@ cause in `signoff/pending` and in `runs/r24.rst`:
   database has not yet been routed by it.
 - The lock check reports N/A in a checkout that has no sibling folder
   with the locked limits.
-- Five mutants survive in r23 and r24 (28 of 30 and 17 of 20 caught): the
-  divider's count after a clear (15), the floor compare's bit 5 (25), the
-  soft-reset pulse length (93), the frame-boundary flag's reset (95) and
-  the drain start (104). Working through each with the testbench found no
-  pin-level test within the specified timing that sees them; 25 is
-  logically equivalent, and 104 moves only the frame output's start,
-  whose latency the interface leaves free.
+- Five mutants survive in r23 and r24 (28 of 30 and 17 of 20 caught).
+  Each was traced pin by pin, with and without the mutant, through the
+  testbench runs that reach it and through soft and chip resets at many
+  cycles around frame boundaries; no pin differed for 15, 93 and 95.
+  The divider's count after a clear (15) is reloaded by every division
+  start before its quotient is used. The floor compare's bit 5 (25) is
+  equivalent, since a 16-bit x is at most 63 exactly when bit 15 is set or
+  bits 14 to 6 are clear. A one-cycle soft-reset pulse (93) clears every
+  state in its first cycle, and the pulse length of 135 ns (interface
+  specification, section 5.2) can be seen only in CTRL.SRST, which a read
+  under section 4.1 samples after the pulse has ended. The frame-boundary
+  flag (95) is reloaded before it is first read after a reset. The drain
+  start (104) moves out_frame and STATUS.IDLE by four cycles, a latency
+  that sections 3.3, 6.1 and 6.2 leave free.
