@@ -58,7 +58,7 @@ $(STAMPS)/groute.sum: $(STAGES)/7_2_scan_hold.odb FORCE
 $(STAMPS)/droute.sum: $(STAGES)/8_1_global_route.odb FORCE
 	$(call stamp,$(STAGES)/8_1_global_route.odb flow/detail_route.tcl flow/decap.tcl $(VIEWS))
 $(STAMPS)/eco.sum: $(STAGES)/8_2_detail_route.odb FORCE
-	$(call stamp,$(STAGES)/8_2_detail_route.odb flow/eco.tcl $(VIEWS) $(SDC))
+	$(call stamp,$(STAGES)/8_2_detail_route.odb flow/eco.tcl flow/decap.tcl $(VIEWS) $(SDC))
 $(STAMPS)/final.sum: $(STAGES)/9_eco.odb FORCE
 	$(call stamp,$(STAGES)/9_eco.odb flow/final.tcl $(VIEWS))
 

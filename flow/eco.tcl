@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl -- timing and antenna fixes on the routed database
+# eco.tcl -- timing, electrical and antenna fixes on the routed database
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/views.tcl
@@ -18,44 +18,59 @@ file mkdir $reports
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# Extracted parasitics reach the timer only through a SPEF. Without it the
-# slack read +1.069 ns where sign-off found -1.170 ns (r22).
-define_process_corner -ext_model_index 0 X
-proc extract_and_read {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::env(REPORT_DIR)/extracted.spef
-  read_spef $::env(REPORT_DIR)/extracted.spef
-}
-extract_and_read
-proc report_slack {label} {
-  puts [format "ECO %s wns %.3f tns %.3f hold %.3f hold_slow %.3f" $label \
-    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-    [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
-}
-report_slack before
+# Extraction rewrites every signal wire of the database it runs on. It drops
+# the router's 92,384 patches and turns 1,837 wires into paths that the
+# router reads back as diagonal (DRT-1010), so it runs in a session of its
+# own on the database file, never on the one in memory (r21, r23).
+proc extract_and_read {db label} {
+  global platform reports
+  set spef $reports/$label.spef
+  set script [open $reports/extract_$label.tcl w]
+  puts $script [list read_db $db]
 
-# ----------------------------------------------------------------------------
-# Nothing to mend
-# ----------------------------------------------------------------------------
+  # Cut resistances and capacitance scaling as sign-off uses them
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules]
+  puts $script [list write_spef $spef]
+  close $script
+  exec openroad -no_init -exit -threads [ord::thread_count] $reports/extract_$label.tcl \
+    > $reports/extract_$label.log 2>@1
 
-# A database with no hold or antenna miss passes unchanged. The router
-# started afresh on a routed database here took the old wires as
-# violations (825,179 in r21) and did not reduce them, so a change is
-# made only when one is needed. Setup misses are reported and left: the
-# ones seen so far lie inside the solver's products and need placement or
-# RTL changes, which an ECO of buffers cannot give.
-set antenna_nets [check_antennas -report_file $reports/antenna_before.rpt]
-if {[worst_slack -min -corner fast] >= 0 && [worst_slack -min -corner slow] >= 0 && $antenna_nets == 0} {
-  puts [format "ECO no change needed, setup misses left: wns %.3f ns" [worst_slack -max -corner slow]]
-  report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/setup_paths.txt
-  report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_paths.txt
-
-  # The routed database as it came, since extraction drops the router's
-  # patches from the one in memory (8,220 Metal2 area misses in r23)
-  file copy -force $::env(IN_DB) $::env(OUT_DB)
-  exit 0
+  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $reports/${label}_$corner.spef
+    read_spef -corner $corner $reports/${label}_$corner.spef
+  }
 }
-puts "ECO repairs: antenna nets $antenna_nets"
+
+# Pins over their slew, load and fanout limits at slow, without the pads'
+# bond side, which sign-off lists apart
+proc count_misses {kind} {
+  sta::with_output_to_variable report \
+    [list report_check_types -$kind -violators -max_count 100000 -corner slow]
+  set count 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin]} continue
+    if {![string match */pad $pin]} { incr count }
+  }
+  return $count
+}
+
+proc report_state {label} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_fill* [[$inst getMaster] getName]]} { incr cells }
+  }
+  puts [format "ECO %s wns %.3f tns %.3f hold %.3f hold_slow %.3f slew %d cap %d fanout %d cells %d" \
+    $label [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [worst_slack -min -corner slow] \
+    [count_misses max_slew] [count_misses max_capacitance] [count_misses max_fanout] $cells]
+}
+
+extract_and_read $::env(IN_DB) before
+report_state before
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -65,65 +80,91 @@ puts "ECO repairs: antenna nets $antenna_nets"
 # legalization and released after it. The fill cells go first, since a
 # list that held them would point at deleted instances.
 remove_fillers
-set placed {}
-set before {}
+set cells_before {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
 
+# Nets the repairs touch take placement estimates, the others keep their
+# extracted parasitics. Estimates from the stored global routes stopped
+# repair_design on a net whose route reached one of its two pins (RSZ-0074).
+set_routing_layers -clock Metal3-Metal5
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 85
+est::set_parasitics_src placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# No buffer removal: merging two nets' stored global routes failed to find
+# a segment at a pin (GRT-0703)
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_utilization 85
-set_case_analysis 0 [get_ports scan_en]
 
-foreach inst $placed { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
-detailed_placement
-foreach inst $placed { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
-
-# The router keeps the old wires of a net whose pins moved, and then
-# stops on them as diagonal (DRT-1010), so those nets lose their wires
-set changed 0
-set rerouted {}
+# A cell sized up in place overlaps its neighbour until it is legalized,
+# so resized cells stay movable with the new ones
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-    dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
+  if {[dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} continue
+  dict set changed $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Wires go on every net with a new, moved or resized cell and on every net
+# whose pins changed
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  dict set changed $name 1
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set iterms [$net getITerms]
+  set same [expr {[dict exists $nets_before [$net getName]] &&
+    [dict get $nets_before [$net getName]] eq [lsort [lmap iterm $iterms { $iterm getName }]]}]
+  foreach iterm $iterms { if {[dict exists $changed [[$iterm getInst] getName]]} { set same 0 } }
+  if {$same} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "ECO changed cells [dict size $changed] rerouted nets $rerouted"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Nothing to mend
+# ----------------------------------------------------------------------------
+
+# With no cell changed and no antenna miss the routed file passes on as it
+# is. The router started afresh reads the clock trunks' tapers at their
+# pins at the full trunk width and reroutes them (1,975 spacing misses on
+# the unchanged r24 database), which gains nothing here.
+set antenna_nets [check_antennas -report_file $reports/antenna_before.rpt]
+if {[dict size $changed] == 0 && $antenna_nets == 0} {
+  puts "ECO no change needed"
+  file copy -force $::env(IN_DB) $::env(OUT_DB)
+  exit 0
 }
 
-# The router also stops on its own earlier wires to SRAM and pad pins,
-# which stand off the track grid and come back from the database as
-# diagonal jogs (DRT-1010 on 42 SRAM nets and one pad net in r21), so
-# those nets are routed again in every round. The bond side of each pad
-# stays as it is: with those nets cleared too, the router started from
-# 825,179 violations and did not reduce them.
-proc clear_off_grid_nets {} {
-  set cleared 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isPad]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      if {[llength [$net getBTerms]]} continue
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  return $cleared
-}
-puts "ECO off-grid nets cleared [clear_off_grid_nets]"
-puts "ECO changed cells $changed rerouted nets [dict size $rerouted]"
-global_route -end_incremental
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# Decap and fill go back before the router runs, since remove_fillers took
+# the decap cells too
+source $::env(PROJECT_ROOT)/flow/decap.tcl
 
 detailed_route \
   -output_drc $reports/route_drc.rpt \
@@ -135,12 +176,13 @@ detailed_route \
 # ----------------------------------------------------------------------------
 
 # Diodes on the nets that the router left over the limit, then the router
-# again, as the stock flow does. Jumpers are left out: a jumper cut into a
-# routed net comes back as a diagonal wire that stops the router (r21).
+# again in the same session, which routes only what changed. Jumpers are
+# left out, as in the routing stage.
 for {set round 1} {$round <= 3} {incr round} {
   if {![check_antennas -report_file $reports/antenna_$round.rpt]} break
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -diode_only
-  clear_off_grid_nets
+  source $::env(PROJECT_ROOT)/flow/decap.tcl
   detailed_route \
     -output_drc $reports/route_drc_$round.rpt \
     -droute_end_iter 64 \
@@ -148,13 +190,15 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_antennas -report_file $reports/antenna.rpt
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-
-# Written before extraction, which drops the router's patches
 write_db $::env(OUT_DB)
 
-extract_and_read
-report_slack after
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_and_read $::env(OUT_DB) after
+report_state after
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
