@@ -26,6 +26,15 @@ signed off**: setup timing, electrical limits, static drop, supply current
 density, clock skew and metal density still miss, and each miss stands in
 `signoff/pending` with its figure and cause.
 
+The figures below come from run r24, the latest whole sign-off. The
+fixes of its misses have landed since (commits a9b5f40 to 072412d), and
+run r25 built them up to the scan hold stage, where they met their
+targets at the stages' estimates. Its global route did not converge,
+because nets with pins on both sides of the back-to-back bank rows
+overflow the SRAM columns (`runs/r25.rst`), so none of these fixes is
+yet confirmed on a routed database. The committed flow is therefore not
+the flow of the routed figures: r24 is rebuilt by the stages of 8711dc4.
+
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
 from a report, a review or a failing test. One such change was made at
 a9b5f40, because run r24 missed setup at the slow corner by 1.330 ns on
@@ -141,10 +150,26 @@ cause in `signoff/pending` and in `runs/r24.rst`:
 - Metal2 density misses its global 35% and its 25% in nine 800 um
   windows, and Metal3 in three, because the pad ring and the SRAMs take no
   fill on those layers.
-- The ECO stage passes a routed database through when it has no hold or
-  antenna miss. Started afresh on a routed database, the router took the
-  old wires as violations and did not converge (r21), so a changed
-  database has not yet been routed by it.
+- Fixes landed after r24 and not yet confirmed on a routed database
+  (r25 stopped in global routing): the solver's carry-save products and
+  registered selects, timing- and routability-driven placement with
+  estimates within 0.1 ns of r24's extraction (`runs/r24_paths.rst`),
+  buffers at the single-port SRAM outputs, a typical corner in repair,
+  one inverter per falling-edge clock group moved up its tree with all
+  three clocks balanced (skew 0.426 ns and insertion 3.008 ns at the
+  clock stage on r24's placement), the scan hold margin on rx_data alone,
+  the power grid with row-end Metal4 pairs and straps carried to the ring
+  (VDD 0.878% and worst wire 1.015 on r24's layout with the grid
+  rebuilt), decap before detailed routing, and fill that met every
+  density rule on r24's layout.
+- The ECO stage now repairs a changed routed database: on r24's it took
+  WNS from -1.330 to -0.850 ns in its own extraction and routed to 0
+  violations, but TNS grew from -21.1 to -42.3 ns and one hold endpoint
+  missed by 0.4 ps (`runs/r24_eco.rst`).
+- The router narrows the trunk rule at pin access: on r24, 1,465 tapers
+  lie inside the pins' cells (longest 2.64 um) and 421 Metal2 segments
+  of 0.20 um reach up to 3.8 um beyond them, which the clock-tree check
+  fails. No routing fix has been tried yet.
 - The lock check reports N/A in a checkout that has no sibling folder
   with the locked limits.
 - Five mutants survive in r23 and r24 (28 of 30 and 17 of 20 caught).
