@@ -185,4 +185,7 @@ cause in `signoff/pending` and in `runs/r24.rst`:
   under section 4.1 samples after the pulse has ended. The frame-boundary
   flag (95) is reloaded before it is first read after a reset. The drain
   start (104) moves out_frame and STATUS.IDLE by four cycles, a latency
-  that sections 3.3, 6.1 and 6.2 leave free.
+  that sections 3.3, 6.1 and 6.2 leave free. With the solver change of
+  a9b5f40 the draw differs: 29 of 30 and 17 of 20 are caught, and the
+  same mutations of the divider, soft reset, frame flag and drain start
+  survive as 15, 94, 96 and 106 (CI on 6ac1d86).
