@@ -17,11 +17,9 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 foreach inst $chain_ends { $inst setDoNotTouch 0 }
 
-# The fanout limit binds the repair inside timing-driven placement. No
-# buffers go in before it: with the trees of repair_design -pre_placement in
-# the netlist, its rebuffering aborts in the timer's required-time update
-# (r24), and the trees were sized without parasitics anyway.
+# Buffer the reset and enable trees first
 set_max_fanout 8 [current_design]
+repair_design -pre_placement
 
 source $::env(PROJECT_ROOT)/flow/array_group.tcl
 update_array_group
@@ -30,12 +28,14 @@ update_array_group
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Routability-driven as well. Timing-driven alone put its buffers in the
-# east bank channels, and a global route after the repair stage (r24 power
-# grid, ideal clocks) gave -3.87 ns there against -1.61 ns with both modes.
+# Wirelength-driven. The timing-driven mode runs once no pre-placement
+# trees are in the netlist (its rebuffering aborted in the timer's
+# required-time update with them, r24), but with routability-driven mode
+# as well it left 2,966 gcells of overflow after three rounds of global
+# routing at the repair stage, against 1,457 for this placement of the same
+# netlist, and the global route of r25 did not converge.
 set density 0.60
-global_placement -timing_driven -routability_driven -density $density \
-  -pad_left 1 -pad_right 1
+global_placement -density $density -pad_left 1 -pad_right 1
 
 # New buffers and tie cells onto the supply nets
 global_connect
