@@ -711,7 +711,7 @@ Database               Script                      Work
                                                    array region
 ``3_scan.odb``         ``flow/scan.tcl``           scan flip-flops, before the grid
 ``4_pdn.odb``          ``flow/pdn.tcl``            ring, straps, rails, SRAM grid
-``5_1_place_global``   ``flow/place.tcl``          tie cells, timing- and routability-driven placement
+``5_1_place_global``   ``flow/place.tcl``          tie cells, reset and enable trees, global placement
 ``5_2_scan_stitch``    ``flow/stitch.tcl``         eight chains by location
 ``5_3_place_detail``   ``flow/detail.tcl``         legalization
 ``6_repair.odb``       ``flow/repair.tcl``         buffers at the single-port SRAM outputs,
@@ -733,10 +733,10 @@ Database               Script                      Work
 Every stage loads the slow, typical and fast corners with the platform's
 standard-cell Liberty, which synthesis and sign-off read too. The
 parasitic estimates use per-um values taken from the extraction of run
-r24 (``runs/r24_paths.rst``). Global placement is timing- and
-routability-driven. Its timing mode aborted in the timer while the
-netlist held the buffer trees of a pre-placement repair, so no buffers go
-in before it.
+r24 (``runs/r24_paths.rst``). Global placement is driven by wirelength.
+Its timing mode runs once no pre-placement buffer trees are in the
+netlist, but together with the routability mode it doubled the overflow
+of global routing (run r25).
 The routing tracks of Metal1 to Metal5 are laid on the cells' pin grid
 (0.48 um across, 0.42 um up) before global routing.
 

@@ -72,11 +72,26 @@ address nets, each driven by one buffer of the timing-driven placement
 (``place16745`` in channel B drives ``A_ADDR[0]`` of banks 0 to 3, two of
 them in channel A), and leaf clock nets that feed balance buffers at the
 SRAM clock pins of both channels. A net with pins in both channels must
-go round the column through the spine or along the core edge. The same
-placement settings on r24's grid, before the solver change, routed with
-no extra round, so the grid's new Metal4 pairs at the spine's sides and
-the shared address buffers are the first suspects. A run with r24's grid
-on r25's netlist was started to separate the two.
+go round the column through the spine or along the core edge.
+
+Two runs to the repair stage on r25's netlist, each followed by the same
+three rounds of global routing, separate the grid from the placement:
+
+=====================================  ==========  ==========  ==========
+Repair stage, r25's netlist            r25         r24's grid  wirelength
+                                                               placement
+=====================================  ==========  ==========  ==========
+overflow after three rounds            2,966       2,969       1,457
+Metal4 overflow                        1,980       1,952       1,201
+WNS after repair, slow (ns)            +0.067      +0.042      -0.657
+cells after repair                     47,972      47,953      48,507
+=====================================  ==========  ==========  ==========
+
+The new grid costs nothing here, and the timing- and routability-driven
+placement doubles the overflow. For comparison, r23's database after its
+scan hold stage had 922 gcells of overflow after three rounds and routed
+after eight. Placement is driven by wirelength again (7d800ca), and the
+repair stage is left to recover the slack that the timing mode gave.
 
 Note that an earlier make command with the r24 build folder as its
 target rebuilt that folder's stages up to the scan hold stage with the

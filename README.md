@@ -31,8 +31,11 @@ fixes of its misses have landed since (commits a9b5f40 to 072412d), and
 run r25 built them up to the scan hold stage, where they met their
 targets at the stages' estimates. Its global route did not converge,
 because nets with pins on both sides of the back-to-back bank rows
-overflow the SRAM columns (`runs/r25.rst`), so none of these fixes is
-yet confirmed on a routed database. The committed flow is therefore not
+overflow the SRAM columns (`runs/r25.rst`). Its timing- and
+routability-driven placement doubled that overflow against a
+wirelength-driven one of the same netlist, so placement is driven by
+wirelength again (7d800ca). None of these fixes is yet confirmed on a
+routed database. The committed flow is therefore not
 the flow of the routed figures: r24 is rebuilt by the stages of 8711dc4.
 
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
@@ -152,8 +155,8 @@ cause in `signoff/pending` and in `runs/r24.rst`:
   fill on those layers.
 - Fixes landed after r24 and not yet confirmed on a routed database
   (r25 stopped in global routing): the solver's carry-save products and
-  registered selects, timing- and routability-driven placement with
-  estimates within 0.1 ns of r24's extraction (`runs/r24_paths.rst`),
+  registered selects, parasitic estimates within 0.1 ns of r24's
+  extraction (`runs/r24_paths.rst`),
   buffers at the single-port SRAM outputs, a typical corner in repair,
   one inverter per falling-edge clock group moved up its tree with all
   three clocks balanced (skew 0.426 ns and insertion 3.008 ns at the
