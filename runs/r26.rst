@@ -33,5 +33,5 @@ worst paths after the tree end in the solver's carry-save stage:
    -0.203 u_solver.u_dot.x0_q[10]$_DFF_PN0_ u_solver.u_dot.partial_sum[22]$_DFF_PN0_
    -0.178 u_solver.u_dot.one0_q[7]$_DFF_PN0_ u_solver.u_dot.partial_sum[20]$_DFF_PN0_
 
-Global routing started at 12:36 on 12 threads. Its outcome is not yet
-recorded here.
+Global routing on 12 threads was still running when this record was
+written.
