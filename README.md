@@ -59,7 +59,7 @@ described in `runs/`.
 | Testbench in sign-off (12 runs) | every run passes | 17 of 17 items | r24 |
 | Solver cycles, 16 iterations and correction   | 30,000             | 22,218                                  | test=workload, a8797d3           |
 | Dropped samples in the workload               | 0                  | 0                                       | test=workload, a8797d3           |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | r24 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | CI, e39579b (r24: 28 of 30, 17 of 20) |
 | Line and branch coverage                      | 90%, 90%           | 99.8%, 98.4%                            | signoff coverage, a8797d3        |
 | Gate-level runs, synthesized and final | every run passes | 24 of 24 items | r24 |
 | Logic cells after synthesis                   | about 30,000       | 42,025                                  | r00, ce94eda                     |
@@ -80,7 +80,7 @@ described in `runs/`.
 | Scan flush through all eight chains | every bit | 8 chains, 0 wrong bits | scripts/scan_flush.py, r24 |
 | Control outputs known after reset | no X or Z | 12 outputs known | scripts/reset_x.py, r24 |
 | Pad sides and order, floorplan and scan | as specified | passed | scripts/check_floorplan.tcl, r24 |
-| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 9 min 24 s                    | .ci/run, 51222f4                 |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 9 min 19 s                    | .ci/run, e39579b                 |
 
 ## Test command
 
