@@ -57,10 +57,10 @@ described in `runs/`.
 | Target                                        | Limit              | Measured                                | Run, commit                      |
 |-----------------------------------------------|--------------------|-----------------------------------------|----------------------------------|
 | Testbench in sign-off (12 runs) | every run passes | 17 of 17 items | r24 |
-| Solver cycles, 16 iterations and correction   | 30,000             | 22,218                                  | test=workload, a8797d3           |
-| Dropped samples in the workload               | 0                  | 0                                       | test=workload, a8797d3           |
+| Solver cycles, 16 iterations and correction   | 30,000             | 22,218                                  | test=workload, CI, e39579b       |
+| Dropped samples in the workload               | 0                  | 0                                       | test=workload, CI, e39579b       |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | CI, e39579b (r24: 28 of 30, 17 of 20) |
-| Line and branch coverage                      | 90%, 90%           | 99.8%, 98.4%                            | signoff coverage, a8797d3        |
+| Line and branch coverage                      | 90%, 90%           | 99.7%, 98.5%                            | signoff coverage, CI, e39579b    |
 | Gate-level runs, synthesized and final | every run passes | 24 of 24 items | r24 |
 | Logic cells after synthesis                   | about 30,000       | 42,025                                  | r00, ce94eda                     |
 | Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)             | r16, 2abbba8                     |
