@@ -33,5 +33,23 @@ worst paths after the tree end in the solver's carry-save stage:
    -0.203 u_solver.u_dot.x0_q[10]$_DFF_PN0_ u_solver.u_dot.partial_sum[22]$_DFF_PN0_
    -0.178 u_solver.u_dot.one0_q[7]$_DFF_PN0_ u_solver.u_dot.partial_sum[20]$_DFF_PN0_
 
-Global routing on 12 threads was still running when this record was
-written.
+Global routing converged after 6 rounds of overflow removal (r25: not
+after 558), with no antenna violation left after diodes and jumpers:
+
+.. code-block:: text
+
+   GRT before repair wns -2.184 tns -74.817 hold 0.008
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 324 hold buffers.
+   DECAP array   7620 cells    234.6 pF  (393.1 1151.0) to (1660.2 1613.7) um
+   DECAP spine   6441 cells    206.7 pF  (1106.4 473.8) to (1402.6 1121.3) um
+   wns_ns       -2.516
+   tns_ns       -8.342
+   hold_ns      0.072
+
+Repair took TNS from -74.8 to -8.3 ns. The worst path, from
+``u_long_acc.swap`` to ``u_solver.info[69]``, ends in an ``a22oi_1`` and an
+``inv_1`` that each drive about 0.2 pF with 2.1 and 2.4 ns of delay, a
+placement of the gate far from its register that repair did not mend.
+The solver's carry-save stage follows at -0.844 ns. Detailed routing
+started on 12 threads; its outcome is not yet recorded here.
