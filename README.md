@@ -34,8 +34,9 @@ because nets with pins on both sides of the back-to-back bank rows
 overflow the SRAM columns (`runs/r25.rst`). Its timing- and
 routability-driven placement doubled that overflow against a
 wirelength-driven one of the same netlist, so placement is driven by
-wirelength again (7d800ca). None of these fixes is yet confirmed on a
-routed database. The committed flow is therefore not
+wirelength again (7d800ca), and run r26 of that flow routed globally
+after 6 rounds of overflow removal (`runs/r26.rst`). None of these
+fixes is yet confirmed on a detailed-routed database. The committed flow is therefore not
 the flow of the routed figures: r24 is rebuilt by the stages of 8711dc4.
 
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
