@@ -25,4 +25,4 @@ r23,4d75e2a stages + 44e4842 ECO and final + 8711dc4 sign-off,whole sign-off,-1.
 r24,a1d8efd + 6cbf898,global route (congested after repair),,,,,,
 r24b,8711dc4 stages + 2fbc4cb sign-off,whole sign-off,-1.330,-21.09,-0.125,0,0,1219944
 r25,072412d,global route (stopped after 558 overflow rounds),,,,3359 after 3 rounds,,
-r26,e21419f,detailed route (running),-2.516 at global route,-8.342,+0.072,0,,
+r26,e21419f,whole sign-off (FAIL: 293 clock opens after the ECO),-1.612,-14.87,-0.010,0,516 routing markers,1190500
