@@ -26,18 +26,18 @@ signed off**: setup timing, electrical limits, static drop, supply current
 density, clock skew and metal density still miss, and each miss stands in
 `signoff/pending` with its figure and cause.
 
-The figures below come from run r24, the latest whole sign-off. The
-fixes of its misses have landed since (commits a9b5f40 to 072412d), and
-run r25 built them up to the scan hold stage, where they met their
-targets at the stages' estimates. Its global route did not converge,
-because nets with pins on both sides of the back-to-back bank rows
-overflow the SRAM columns (`runs/r25.rst`). Its timing- and
-routability-driven placement doubled that overflow against a
-wirelength-driven one of the same netlist, so placement is driven by
-wirelength again (7d800ca), and run r26 of that flow routed globally
-after 6 rounds of overflow removal (`runs/r26.rst`). None of these
-fixes is yet confirmed on a detailed-routed database. The committed flow is therefore not
-the flow of the routed figures: r24 is rebuilt by the stages of 8711dc4.
+The table below gives run r24, the last whole sign-off with routing
+clean. The fixes of its misses have landed since (a9b5f40 to 7d800ca) and
+run r26 built them from synthesis to a whole sign-off (`runs/r26.rst`),
+which ends `SIGNOFF FAIL`. It meets what r24 missed in static drop (VDD
+0.941%, VSS 0.857%), metal density, rx_clk port skew, clock-pin slew and
+clk insertion delay (2.518 ns), and improves clk skew (0.626 ns against
+1.156) and the electrical misses (15 slew and 2 capacitance pins against
+101 and 25). Its ECO stage left 293 clock nets open, which fails routing,
+LVS and parasitics, and setup misses by 1.612 ns on 48 endpoints.
+`signoff/pending` and `runs/signoff.csv` hold r26's misses and figures.
+Run r25 tried timing- and routability-driven placement, whose global
+route did not converge (`runs/r25.rst`).
 
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
 from a report, a review or a failing test. One such change was made at
