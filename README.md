@@ -154,8 +154,14 @@ cause in `signoff/pending` and in `runs/r24.rst`:
 - Metal2 density misses its global 35% and its 25% in nine 800 um
   windows, and Metal3 in three, because the pad ring and the SRAMs take no
   fill on those layers.
-- Fixes landed after r24 and not yet confirmed on a routed database
-  (r25 stopped in global routing): the solver's carry-save products and
+- Run r26 (`runs/r26.rst`, `signoff/pending`) is the latest whole
+  sign-off of the committed flow. Its new misses are 293 clock nets left
+  open by the ECO stage, clock-net spacing and minimum-area markers, one
+  TopMetal2 spacing marker where a strap meets the ring, 1,081 registers
+  whose next state the rtl check finds different from the RTL (not read
+  yet), and the spi_sclk chain end, which moved to u_spi.write_data[15].
+  The items below are r24's, with what r26 gave where it measured them.
+- Fixes landed after r24, measured in r26 where it says so: the solver's carry-save products and
   registered selects, parasitic estimates within 0.1 ns of r24's
   extraction (`runs/r24_paths.rst`),
   buffers at the single-port SRAM outputs, a typical corner in repair,
