@@ -764,4 +764,5 @@ antenna violations                 0
 
 .. figure:: routed.png
 
-   Routed chip of run r24, without the top-metal straps.
+   Routed chip of run r26, without the top-metal straps. The table above
+   gives run r24; run r26's figures are in its record.

@@ -10,7 +10,7 @@ source-synchronous port. It drives the receivers' Walsh sync and noise
 controls and is configured over SPI. The chip is one flat level in IHP
 SG13G2 at 133.3 MHz with 10 SRAMs and a 64-pad ring.
 
-![Routed chip, run r24](doc/routed.png)
+![Routed chip, run r26](doc/routed.png)
 
 The design specification (`doc/spec.rst`) holds the units, the solver
 arithmetic, the floorplan, clocking and power grid; the interface
