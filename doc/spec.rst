@@ -743,7 +743,7 @@ The routing tracks of Metal1 to Metal5 are laid on the cells' pin grid
 11 Results
 ==========
 
-The routed chip of run r24 is shown below. It was built by the stages of
+The figures below come from run r24, and the picture from run r26. r24 was built by the stages of
 commit 8711dc4, passed unchanged through the ECO stage and streamed with
 its seal ring and fill, and the whole sign-off ran on it with the
 configuration of 2fbc4cb. The main figures are given in the following
