@@ -137,6 +137,8 @@ module gain_solver
     FROM_C_IM_HIGH
   } source_t;
 
+  localparam int SOURCES = int'(FROM_C_IM_HIGH) + 1;
+
   // Baseline of a receiver pair, either order
   function automatic logic [6:0] pair_index(input logic [3:0] first, input logic [3:0] second);
     logic [3:0] low;
@@ -160,6 +162,11 @@ module gain_solver
     pair_index = start + 7'(high) - 7'(low) - 7'd1;
   endfunction
 
+  function automatic logic [SOURCES-1:0] source_select(input source_t source);
+    source_select         = '0;
+    source_select[source] = 1'b1;
+  endfunction
+
   function automatic logic signed [17:0] signed_part(input logic [15:0] part);
     signed_part = {{2{part[15]}}, part};
   endfunction
@@ -180,6 +187,9 @@ module gain_solver
   // State
   // ==========================================================================
 
+  // The state keeps its binary code through synthesis. Recoded one-hot, it
+  // left the registers decoded from state_next unproved against the RTL.
+  (* fsm_encoding = "none" *)
   state_t      state;
   logic [8:0]  count;
   logic [2:0]  slot;
@@ -214,10 +224,6 @@ module gain_solver
   logic        head_step;
   logic        gain_out;
   logic        acc_clear;
-  source_t     x0_from;
-  source_t     y0_from;
-  source_t     x1_from;
-  source_t     y1_from;
 
   logic        solve_half;
   frame_info_t info;
@@ -426,6 +432,8 @@ module gain_solver
   // operand multiplexer directly. A state is decoded from its entry values
   // on a restart and from the incremented counters otherwise, which keeps
   // the decode beside the next-state logic instead of behind it.
+  // The selects are held one-hot, the code that synthesis gave them
+  // anyway, so that the netlist keeps the registers named here.
   logic               subtract_next;
   logic [6:0]         tag_next;
   source_t            x0_next;
@@ -441,6 +449,10 @@ module gain_solver
   logic [3:0]         period_up;
   logic               run_up;
   logic [1:0]         piece_up;
+  logic [SOURCES-1:0] x0_select;
+  logic [SOURCES-1:0] y0_select;
+  logic [SOURCES-1:0] x1_select;
+  logic [SOURCES-1:0] y1_select;
 
   assign gain_re_entry = (iteration_next[0] || inverse_next) ? FROM_GAIN_C_RE : FROM_GAIN_B_RE;
   assign gain_im_entry = (iteration_next[0] || inverse_next) ? FROM_GAIN_C_IM : FROM_GAIN_B_IM;
@@ -687,24 +699,24 @@ module gain_solver
     if (!rst_n) begin
       op_subtract <= 1'b0;
       op_tag      <= {KIND_NONE, 1'b0, WEIGHT_0};
-      x0_from     <= FROM_ZERO;
-      y0_from     <= FROM_ZERO;
-      x1_from     <= FROM_ZERO;
-      y1_from     <= FROM_ZERO;
+      x0_select   <= source_select(FROM_ZERO);
+      y0_select   <= source_select(FROM_ZERO);
+      x1_select   <= source_select(FROM_ZERO);
+      y1_select   <= source_select(FROM_ZERO);
     end else if (clear) begin
       op_subtract <= 1'b0;
       op_tag      <= {KIND_NONE, 1'b0, WEIGHT_0};
-      x0_from     <= FROM_ZERO;
-      y0_from     <= FROM_ZERO;
-      x1_from     <= FROM_ZERO;
-      y1_from     <= FROM_ZERO;
+      x0_select   <= source_select(FROM_ZERO);
+      y0_select   <= source_select(FROM_ZERO);
+      x1_select   <= source_select(FROM_ZERO);
+      y1_select   <= source_select(FROM_ZERO);
     end else begin
       op_subtract <= subtract_next;
       op_tag      <= tag_next;
-      x0_from     <= x0_next;
-      y0_from     <= y0_next;
-      x1_from     <= x1_next;
-      y1_from     <= y1_next;
+      x0_select   <= source_select(x0_next);
+      y0_select   <= source_select(y0_next);
+      x1_select   <= source_select(x1_next);
+      y1_select   <= source_select(y1_next);
     end
   end
 
@@ -779,81 +791,69 @@ module gain_solver
 
   // Operand multiplexers
   always_comb begin
-    case (x0_from)
-      FROM_COUNT_L:         op_x0 = count_l_op;
-      FROM_D_RE:            op_x0 = d_re;
-      FROM_D_IM:            op_x0 = d_im;
-      FROM_M_RE:            op_x0 = m_re;
-      FROM_T_RE:            op_x0 = t_re;
-      FROM_W_RE:            op_x0 = w_re;
-      FROM_GAIN_C_RE:       op_x0 = gain_c_re;
-      FROM_GAIN_B_RE:       op_x0 = gain_b_re;
-      FROM_PENDING_RE_LOW:  op_x0 = pending_re_low;
-      FROM_PENDING_RE_MID:  op_x0 = pending_re_mid;
-      FROM_PENDING_RE_HIGH: op_x0 = pending_re_high;
-      FROM_PENDING_IM_LOW:  op_x0 = pending_im_low;
-      FROM_PENDING_IM_MID:  op_x0 = pending_im_mid;
-      FROM_PENDING_IM_HIGH: op_x0 = pending_im_high;
-      FROM_H_I_RE:          op_x0 = h_i_re;
-      FROM_H_I_IM:          op_x0 = h_i_im;
-      FROM_V_RE_LOW:        op_x0 = v_re_low;
-      FROM_V_RE_HIGH:       op_x0 = v_re_high;
-      default:              op_x0 = '0;
-    endcase
+    op_x0 = ({18{x0_select[FROM_COUNT_L]}}         & count_l_op)
+          | ({18{x0_select[FROM_D_RE]}}            & d_re)
+          | ({18{x0_select[FROM_D_IM]}}            & d_im)
+          | ({18{x0_select[FROM_M_RE]}}            & m_re)
+          | ({18{x0_select[FROM_T_RE]}}            & t_re)
+          | ({18{x0_select[FROM_W_RE]}}            & w_re)
+          | ({18{x0_select[FROM_GAIN_C_RE]}}       & gain_c_re)
+          | ({18{x0_select[FROM_GAIN_B_RE]}}       & gain_b_re)
+          | ({18{x0_select[FROM_PENDING_RE_LOW]}}  & pending_re_low)
+          | ({18{x0_select[FROM_PENDING_RE_MID]}}  & pending_re_mid)
+          | ({18{x0_select[FROM_PENDING_RE_HIGH]}} & pending_re_high)
+          | ({18{x0_select[FROM_PENDING_IM_LOW]}}  & pending_im_low)
+          | ({18{x0_select[FROM_PENDING_IM_MID]}}  & pending_im_mid)
+          | ({18{x0_select[FROM_PENDING_IM_HIGH]}} & pending_im_high)
+          | ({18{x0_select[FROM_H_I_RE]}}          & h_i_re)
+          | ({18{x0_select[FROM_H_I_IM]}}          & h_i_im)
+          | ({18{x0_select[FROM_V_RE_LOW]}}        & v_re_low)
+          | ({18{x0_select[FROM_V_RE_HIGH]}}       & v_re_high);
 
-    case (y0_from)
-      FROM_V_RE_LOW:  op_y0 = v_re_low;
-      FROM_V_RE_HIGH: op_y0 = v_re_high;
-      FROM_M_RE:      op_y0 = m_re;
-      FROM_M_IM:      op_y0 = m_im;
-      FROM_W_RE:      op_y0 = w_re;
-      FROM_GAIN_C_RE: op_y0 = gain_c_re;
-      FROM_GAIN_C_IM: op_y0 = gain_c_im;
-      FROM_GAIN_B_RE: op_y0 = gain_b_re;
-      FROM_GAIN_B_IM: op_y0 = gain_b_im;
-      FROM_RECIP:     op_y0 = recip_op;
-      FROM_H_J_RE:    op_y0 = h_j_re;
-      FROM_C_RE_LOW:  op_y0 = c_re_low;
-      FROM_C_RE_HIGH: op_y0 = c_re_high;
-      FROM_C_IM_LOW:  op_y0 = c_im_low;
-      FROM_C_IM_HIGH: op_y0 = c_im_high;
-      default:        op_y0 = '0;
-    endcase
+    op_y0 = ({18{y0_select[FROM_V_RE_LOW]}}  & v_re_low)
+          | ({18{y0_select[FROM_V_RE_HIGH]}} & v_re_high)
+          | ({18{y0_select[FROM_M_RE]}}      & m_re)
+          | ({18{y0_select[FROM_M_IM]}}      & m_im)
+          | ({18{y0_select[FROM_W_RE]}}      & w_re)
+          | ({18{y0_select[FROM_GAIN_C_RE]}} & gain_c_re)
+          | ({18{y0_select[FROM_GAIN_C_IM]}} & gain_c_im)
+          | ({18{y0_select[FROM_GAIN_B_RE]}} & gain_b_re)
+          | ({18{y0_select[FROM_GAIN_B_IM]}} & gain_b_im)
+          | ({18{y0_select[FROM_RECIP]}}     & recip_op)
+          | ({18{y0_select[FROM_H_J_RE]}}    & h_j_re)
+          | ({18{y0_select[FROM_C_RE_LOW]}}  & c_re_low)
+          | ({18{y0_select[FROM_C_RE_HIGH]}} & c_re_high)
+          | ({18{y0_select[FROM_C_IM_LOW]}}  & c_im_low)
+          | ({18{y0_select[FROM_C_IM_HIGH]}} & c_im_high);
 
-    case (x1_from)
-      FROM_COUNT_H:   op_x1 = count_h_op;
-      FROM_D_RE:      op_x1 = d_re;
-      FROM_D_IM:      op_x1 = d_im;
-      FROM_M_IM:      op_x1 = m_im;
-      FROM_T_IM:      op_x1 = t_im;
-      FROM_SUM:       op_x1 = sum_now;
-      FROM_GAIN_C_IM: op_x1 = gain_c_im;
-      FROM_GAIN_B_IM: op_x1 = gain_b_im;
-      FROM_H_I_RE:    op_x1 = h_i_re;
-      FROM_H_I_IM:    op_x1 = h_i_im;
-      FROM_V_IM_LOW:  op_x1 = v_im_low;
-      FROM_V_IM_HIGH: op_x1 = v_im_high;
-      default:        op_x1 = '0;
-    endcase
+    op_x1 = ({18{x1_select[FROM_COUNT_H]}}   & count_h_op)
+          | ({18{x1_select[FROM_D_RE]}}      & d_re)
+          | ({18{x1_select[FROM_D_IM]}}      & d_im)
+          | ({18{x1_select[FROM_M_IM]}}      & m_im)
+          | ({18{x1_select[FROM_T_IM]}}      & t_im)
+          | ({18{x1_select[FROM_SUM]}}       & sum_now)
+          | ({18{x1_select[FROM_GAIN_C_IM]}} & gain_c_im)
+          | ({18{x1_select[FROM_GAIN_B_IM]}} & gain_b_im)
+          | ({18{x1_select[FROM_H_I_RE]}}    & h_i_re)
+          | ({18{x1_select[FROM_H_I_IM]}}    & h_i_im)
+          | ({18{x1_select[FROM_V_IM_LOW]}}  & v_im_low)
+          | ({18{x1_select[FROM_V_IM_HIGH]}} & v_im_high);
 
-    case (y1_from)
-      FROM_V_IM_LOW:  op_y1 = v_im_low;
-      FROM_V_IM_HIGH: op_y1 = v_im_high;
-      FROM_M_RE:      op_y1 = m_re;
-      FROM_M_IM:      op_y1 = m_im;
-      FROM_SUM:       op_y1 = sum_now;
-      FROM_GAIN_C_RE: op_y1 = gain_c_re;
-      FROM_GAIN_C_IM: op_y1 = gain_c_im;
-      FROM_GAIN_B_RE: op_y1 = gain_b_re;
-      FROM_GAIN_B_IM: op_y1 = gain_b_im;
-      FROM_RECIP:     op_y1 = recip_op;
-      FROM_H_J_IM:    op_y1 = h_j_im;
-      FROM_C_RE_LOW:  op_y1 = c_re_low;
-      FROM_C_RE_HIGH: op_y1 = c_re_high;
-      FROM_C_IM_LOW:  op_y1 = c_im_low;
-      FROM_C_IM_HIGH: op_y1 = c_im_high;
-      default:        op_y1 = '0;
-    endcase
+    op_y1 = ({18{y1_select[FROM_V_IM_LOW]}}  & v_im_low)
+          | ({18{y1_select[FROM_V_IM_HIGH]}} & v_im_high)
+          | ({18{y1_select[FROM_M_RE]}}      & m_re)
+          | ({18{y1_select[FROM_M_IM]}}      & m_im)
+          | ({18{y1_select[FROM_SUM]}}       & sum_now)
+          | ({18{y1_select[FROM_GAIN_C_RE]}} & gain_c_re)
+          | ({18{y1_select[FROM_GAIN_C_IM]}} & gain_c_im)
+          | ({18{y1_select[FROM_GAIN_B_RE]}} & gain_b_re)
+          | ({18{y1_select[FROM_GAIN_B_IM]}} & gain_b_im)
+          | ({18{y1_select[FROM_RECIP]}}     & recip_op)
+          | ({18{y1_select[FROM_H_J_IM]}}    & h_j_im)
+          | ({18{y1_select[FROM_C_RE_LOW]}}  & c_re_low)
+          | ({18{y1_select[FROM_C_RE_HIGH]}} & c_re_high)
+          | ({18{y1_select[FROM_C_IM_LOW]}}  & c_im_low)
+          | ({18{y1_select[FROM_C_IM_HIGH]}} & c_im_high);
   end
 
   // ==========================================================================
