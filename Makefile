@@ -227,9 +227,12 @@ views: $(STAGES)/final.odb $(STAGES)/final.gds bonding-list power-report
 # Whole sign-off: every check of the command, then the project's own
 # ----------------------------------------------------------------------------
 
+# The project's checks run whatever the command's verdict, and the target
+# fails if either does
 signoff: $(STAGES)/final.odb $(STAGES)/final.gds power-sources
-	signoff run signoff/erlcorr.toml -j $(THREADS)
-	$(MAKE) checks
+	signoff run signoff/erlcorr.toml -j $(THREADS); verdict=$$?; \
+	$(MAKE) -k checks; checks=$$?; \
+	exit $$(( verdict != 0 || checks != 0 ))
 
 # ----------------------------------------------------------------------------
 # Project checks on the final database and netlist

@@ -65,9 +65,11 @@ set_output_delay -clock spi_sclk -clock_fall -min 0.0     [get_ports spi_miso]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# The tester holds reset steady around every clock pulse, so the reset pin
-# is bounded like a crossing and has no hold check
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+# The tester holds reset steady around every clock pulse and drives it, like
+# every scan input, at most 40% into the period. The pin is bounded by the
+# rest of the period and has no hold check. A core period here missed by
+# 0.6 ns on the SRAM-driving registers' synchronous resets (r26).
+set_max_delay [expr {$test_period - $io_max}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
@@ -75,3 +77,10 @@ set_false_path -hold -from [get_ports rst_n]
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] crossings.sdc]
+
+# The rx_clk and spi_sclk chains end on registers that the crossing bounds
+# above also name, and those bounds would hold the scan outputs to a core
+# period. Their chain ends are timed at the test period like every other
+# scan output (r26 ended the spi_sclk chain on u_spi.write_data[15]).
+set_max_delay $test_period -from [get_cells {u_capture.*}] -to [get_ports ctl_noise_high]
+set_max_delay $test_period -from [get_cells {u_spi.*}]     -to [get_ports ctl_load]
