@@ -85,6 +85,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # Antennas and fill
 # ----------------------------------------------------------------------------
 
+remove_channel_groups
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 

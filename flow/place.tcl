@@ -22,6 +22,7 @@ set_max_fanout 8 [current_design]
 repair_design -pre_placement
 
 source $::env(PROJECT_ROOT)/flow/array_group.tcl
+create_channel_groups
 update_array_group
 
 # ----------------------------------------------------------------------------
