@@ -100,7 +100,10 @@ repair_design -slew_margin 10 -cap_margin 10
 # No buffer removal: merging two nets' stored global routes failed to find
 # a segment at a pin (GRT-0703)
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 85 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -max_utilization 85
+
+# The estimates on changed nets read hold 0.06 ns better than extraction,
+# and a 0.05 ns margin left six array scan inputs at -0.010 ns (r26)
+repair_timing -hold -hold_margin 0.10 -max_utilization 85
 
 # A cell sized up in place overlaps its neighbour until it is legalized,
 # so resized cells stay movable with the new ones
@@ -121,8 +124,13 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Wires go on every net with a new, moved or resized cell and on every net
-# whose pins changed
+# Wires go on every net with a new, moved or resized cell, on every net
+# whose pins changed, and on every clock trunk. Read back from the
+# database, a trunk's tapers at its pins break the trunk rule, so the
+# router ripped up parts of untouched trunks and, having no guides for
+# them, left 293 clock nets open (r26), and still 13 with the rule lifted
+# while it ran. Routed afresh with their guides, they route like the first
+# time.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] &&
@@ -136,6 +144,7 @@ foreach net [$block getNets] {
   set same [expr {[dict exists $nets_before [$net getName]] &&
     [dict get $nets_before [$net getName]] eq [lsort [lmap iterm $iterms { $iterm getName }]]}]
   foreach iterm $iterms { if {[dict exists $changed [[$iterm getInst] getName]]} { set same 0 } }
+  if {[$net getNonDefaultRule] ne "NULL"} { set same 0 }
   if {$same} continue
   odb::dbWire_destroy [$net getWire]
   incr rerouted
