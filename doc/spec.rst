@@ -497,6 +497,21 @@ the adders and leaves shared logic outside. Buffers added by repair join
 the group by the same rule before each legalization. The region is sized
 for 50% density of the group (280,343 um2 in run r10).
 
+7.5 Bank channels
+-----------------
+
+Only Metal5 crosses the banks, from east to west, so a cell placed in a
+bank channel reaches the rest of the core only round the end of its bank
+row. In run r26 the placer had filled the channels with solver, sequencer
+and buffer cells of other nets, and the worst setup paths ran through
+them with nets of up to 0.2 pF. Each of the four channels is therefore an
+exclusive region, from the pin edge of its lower bank to that of its upper
+bank. A cell joins a channel's group when it registers an output of the
+channel's banks, or when every load it drives is a pin of those banks or
+a member of the group. Registers and buffers shared by banks of different
+channels stay outside. Buffers added later join by the same rule before
+each legalization and are moved into their channel first.
+
 8 Clocking
 ==========
 
@@ -563,6 +578,11 @@ soft reset into the rx_clk reset synchronizer. No path is false for setup, and n
 In scan mode every clock pin has a 50 ns period, ``test_mode`` is held at
 1 by case analysis and ``scan_en`` is left free, so that shift and capture
 are both timed. All scan inputs and outputs have 0 / 20 ns (40%) delays.
+``rst_n`` is driven by the tester like a scan input, so its paths are
+bounded by the remaining 30 ns, with no hold check. The chain ends of the
+rx_clk and spi_sclk chains are timed to their scan outputs at the test
+period, because the crossing bounds of section 8.3 would otherwise hold
+those paths to 7.5 ns.
 Eight chains are stitched after global placement, ordered by location:
 six on clk, one on rx_clk and one on spi_sclk. Falling-edge flip-flops
 lead their chain, and no chain ends on the first stage of a synchronizer.
@@ -639,11 +659,11 @@ Layer           Direction  Width        Pitch      Use
 TopMetal1/2     ring       10 um        3 um gap   core ring, 6 um from the core
 TopMetal2       H          7.0 um       75.6 um    straps
 TopMetal1       V          7.0 um       75.6 um    straps
-Metal5          H          1.6 um       75.6 um    stripes between rails, halved over the array
+Metal5          H          1.6 um       75.6 um    stripes between rails, halved from below the array
 Metal5          H          2.0 um       20 um      across the SRAM supply pins
 Metal4          V          1.2 um       75.6 um    rails up to Metal5
 Metal4          V          1.2 um       pair       0.5 um inside every row end, 0.8 um gap
-Metal4          V          1.2 um       75.6 um    between those stripes over the frame buffer
+Metal4          V          1.2 um       19 um      links above the bank block, per net
 Metal1          H          0.44 um      3.78 um    rails
 ==============  =========  ===========  =========  =========================================
 
@@ -655,12 +675,22 @@ The core grid keeps 10 um from the sides and bottom of each SRAM and 5 um
 from its top, so that the first rail above every SRAM meets each Metal4
 stripe. A Metal4 pair stands at every row end (the core edges, both sides
 of the spine and the rows beside the frame buffer and the solver SRAM),
-so that no rail end is fed from one side only. Over the frame buffer's
-width the Metal4 pitch is halved, because the rows between the east bank
-column and the frame buffer reach Metal4 only through short pieces. The
-TopMetal2 straps are
-carried on to the west and east sides of the ring, where pdngen stops
-them 2 um short, except where a shape of the other net lies within 3 um.
+so that no rail end is fed from one side only.
+
+The rows between the bank block and the array region hold large clock
+buffers, and with one Metal4 stripe per net every 75.6 um their rails
+carried 1.65 times the derated current limit. The first Metal5 pair of the
+array therefore lies just below the region, over these rows. Beside every
+Metal4 stripe there a link of the other net stands 0.8 um away, and a VDD
+and VSS pair stands midway between stripes, so that each net has a link
+about every 19 um. The links run from the top of the bank block to that
+Metal5 pair, and links within 3 um of a row-end pair are left out.
+
+The TopMetal2 straps are carried on to the west and east sides of the
+ring, where pdngen stops them 2 um short, except where a shape of the other
+net lies within 3 um. An extension that would come closer than the
+TopMetal2 spacing (2.0 um) to a shape of its own net is widened across the
+gap to join it.
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) take the free
 sites of the array region and of the spine around the dump adder, and

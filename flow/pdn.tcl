@@ -64,6 +64,7 @@ foreach row [$block getRows] {
 set end_width   1.2
 set end_spacing 0.8
 set end_inset   0.5
+set end_stripes {}
 foreach row_end [lsort -unique $row_ends] {
   lassign $row_end side x
   if {$side eq "west"} {
@@ -73,21 +74,9 @@ foreach row_end [lsort -unique $row_ends] {
   }
   add_pdn_stripe -grid core -layer Metal4 -width $end_width -spacing $end_spacing \
     -pitch $strap_pitch -offset $end_offset -number_of_straps 1 -extend_to_core_ring
+  lappend end_stripes [expr {$core_x0 + $end_offset}] \
+    [expr {$core_x0 + $end_offset + $end_width + $end_spacing}]
 }
-
-# The rows between the east bank column and the frame buffer reach Metal4
-# only through short pieces, and beside the clock buffers there their rails
-# stayed at 1.015 of the derated limit with the row-end pairs alone (r24's
-# grid rebuilt), so the Metal4 pitch is halved over the frame buffer's width
-set frame [$block findInst u_out_port.u_frame_buffer.u_mem]
-if {$frame eq "NULL"} { error "no frame buffer SRAM u_out_port.u_frame_buffer.u_mem" }
-set frame_box [$frame getBBox]
-set frame_x0  [expr {[$frame_box xMin] / double($dbu) - $core_x0}]
-set frame_x1  [expr {[$frame_box xMax] / double($dbu) - $core_x0}]
-set half_offset [expr {ceil($frame_x0 / $strap_pitch) * $strap_pitch}]
-set half_count  [expr {int(floor(($frame_x1 - $half_offset) / $strap_pitch)) + 1}]
-add_pdn_stripe -grid core -layer Metal4 -width 1.2 -pitch $strap_pitch -offset $half_offset \
-  -number_of_straps $half_count -extend_to_core_ring
 
 # Metal5 stripes sit midway between two Metal1 rails
 set row_height   3.78
@@ -97,17 +86,74 @@ set metal5_shift [expr {$row_height / 2 - $metal5_width / 2}]
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -spacing $metal5_space \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2 + $metal5_shift}] -extend_to_core_ring
 
-# Halve the Metal5 pitch over the correlator array region, the densest logic
+# Halve the Metal5 pitch over the correlator array region, the densest
+# logic. The first pair lies just below the region, over the rows between
+# the bank block and the array, which otherwise reached Metal5 only 45 um
+# higher (worst drop of r26 on both nets).
 set array_region [$block findRegion array]
 if {$array_region eq "NULL"} { error "the floorplan has no array region" }
 set array_box [lindex [$array_region getBoundaries] 0]
-set array_y0  [expr {([$array_box yMin] - [$core yMin]) / double($dbu)}]
-set array_y1  [expr {([$array_box yMax] - [$core yMin]) / double($dbu)}]
-set fine_offset [expr {ceil($array_y0 / $strap_pitch) * $strap_pitch}]
+set core_y0   [expr {[$core yMin] / double($dbu)}]
+set array_y0  [expr {[$array_box yMin] / double($dbu) - $core_y0}]
+set array_y1  [expr {[$array_box yMax] / double($dbu) - $core_y0}]
+set fine_offset [expr {floor($array_y0 / $strap_pitch) * $strap_pitch}]
 set fine_count  [expr {int(floor(($array_y1 - $fine_offset) / $strap_pitch)) + 1}]
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -spacing $metal5_space \
   -pitch $strap_pitch -offset [expr {$fine_offset + $metal5_shift}] \
   -number_of_straps $fine_count -extend_to_core_ring
+
+# Metal4 links over the rows between the bank block and the array. Those
+# rows hold large clock buffers (sg13g2_buf_16 of up to 62 uW), and with one
+# Metal4 stripe per net every 75.6 um their rails carried 1.65 (VDD) and
+# 1.40 (VSS) of the derated limit in r26. There every stripe gets a link of
+# the other net 0.8 um beside it, and a VDD and VSS pair stands midway
+# between stripes, so that each net has a link about every 19 um. Links
+# within 3 um of a row-end pair are left out.
+set band_y0 0.0
+for {set bank 0} {$bank < 8} {incr bank} {
+  set sram [$block findInst u_long_acc.u_bank_$bank.u_mem]
+  if {$sram eq "NULL"} { error "no bank SRAM u_long_acc.u_bank_$bank.u_mem" }
+  set band_y0 [expr {max($band_y0, [[$sram getBBox] yMax] / double($dbu))}]
+}
+# The links end between the two rails above the first Metal5 pair
+set band_y1 [expr {$core_y0 + $fine_offset + 2.5 * $row_height}]
+
+set metal4  [[ord::get_db_tech] findLayer Metal4]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set pair    [expr {$end_width + $end_spacing}]
+set quarter [expr {$strap_pitch / 4}]
+set links {}
+for {set x $core_x0} {$x < $core_x1} {set x [expr {$x + $strap_pitch}]} {
+  lappend links VDD [expr {$x + $quarter}]
+  lappend links VSS [expr {$x + $quarter + $pair}]
+  lappend links VDD [expr {$x + 2 * $quarter + $pair}]
+  lappend links VDD [expr {$x + 3 * $quarter}]
+  lappend links VSS [expr {$x + 3 * $quarter + $pair}]
+  lappend links VSS [expr {$x + 4 * $quarter + $pair}]
+}
+
+# pdngen cuts a stripe where it meets a routing obstruction, so a thin Metal4
+# obstruction along each link outside the band keeps the link short. The
+# obstructions are removed after pdngen.
+set slot [expr {round(0.1 * $dbu)}]
+set link_blocks {}
+foreach {net x} $links {
+  if {$x + $end_width / 2 > $core_x1} continue
+  set near_end 0
+  foreach end_x $end_stripes {
+    if {abs($x - $end_x) < 3.0} { set near_end 1 }
+  }
+  if {$near_end} continue
+  add_pdn_stripe -grid core -layer Metal4 -width $end_width -nets $net -pitch $strap_pitch \
+    -offset [expr {$x - $core_x0}] -number_of_straps 1
+
+  set center [expr {round($x * $dbu)}]
+  foreach {y0 y1} [list $core_y0 $band_y0 $band_y1 $core_y1] {
+    lappend link_blocks [odb::dbObstruction_create $block $metal4 [expr {$center - $slot}] \
+      [expr {round($y0 * $dbu)}] [expr {$center + $slot}] [expr {round($y1 * $dbu)}]]
+  }
+}
 
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
@@ -131,6 +177,8 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+foreach link_block $link_blocks { odb::dbObstruction_destroy $link_block }
+
 # ----------------------------------------------------------------------------
 # Strap ends
 # ----------------------------------------------------------------------------
@@ -140,12 +188,26 @@ pdngen
 # through the Metal5 stripe ends (1.26 of the derated limit in r24). Each
 # strap is carried on to its own ring here, with a TopVia2 array, unless a
 # shape of the other net lies within 3 um.
+# An extension that would pass a shape of its own net closer than the
+# TopMetal2 spacing (TM2.b, 2.0 um) is widened across the gap to join it.
+# In r26 the VSS extension at y 407.6 um ran 0.3 um above the strap from
+# the pad at the east side.
 set tech      [ord::get_db_tech]
 set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
 set clearance [expr {round(3.0 * $dbu)}]
+set tm2_space [expr {round(2.0 * $dbu)}]
 set strap_via [$block findVia via6_7_7000_7000_3_3_1960_1960]
 if {$strap_via eq "NULL"} { error "no 7 x 7 um TopVia2 array among the grid's vias" }
+
+# Distance between two boxes, zero where they touch or overlap
+proc box_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+  set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+  return [expr {hypot($dx, $dy)}]
+}
 
 set joined 0
 foreach name {VDD VSS} other {VSS VDD} {
@@ -178,11 +240,15 @@ foreach name {VDD VSS} other {VSS VDD} {
     }
   }
 
+  set own {}
   set obstacles {}
-  foreach swire [[$block findNet $other] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $topmetal2} {
-        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach shape_net [list $net [$block findNet $other]] {
+    foreach swire [$shape_net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $topmetal2} {
+          set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {$shape_net eq $net} { lappend own $shape } else { lappend obstacles $shape }
+        }
       }
     }
   }
@@ -201,14 +267,25 @@ foreach name {VDD VSS} other {VSS VDD} {
       } else {
         continue
       }
+      set end [list $end_x0 $y0 $end_x1 $y1]
+      foreach shape $own {
+        set gap [box_gap $end $shape]
+        if {$gap == 0 || $gap >= $tm2_space} continue
+        lassign $end ex0 ey0 ex1 ey1
+        lassign $shape sx0 sy0 sx1 sy1
+        set end [list $ex0 [expr {min($ey0, $sy1)}] $ex1 [expr {max($ey1, $sy0)}]]
+      }
+
       set clear 1
+      foreach shape $own {
+        set gap [box_gap $end $shape]
+        if {$gap > 0 && $gap < $tm2_space} { set clear 0 }
+      }
       foreach obstacle $obstacles {
-        lassign $obstacle ox0 oy0 ox1 oy1
-        if {$ox0 < $end_x1 + $clearance && $ox1 > $end_x0 - $clearance &&
-            $oy0 < $y1 + $clearance && $oy1 > $y0 - $clearance} { set clear 0 }
+        if {[box_gap $end $obstacle] < $clearance} { set clear 0 }
       }
       if {!$clear} continue
-      odb::dbSBox_create $swire $topmetal2 $end_x0 $y0 $end_x1 $y1 STRIPE
+      odb::dbSBox_create $swire $topmetal2 {*}$end STRIPE
       incr joined
 
       # A pad strap's via there joins the ring already
