@@ -46,7 +46,7 @@ $(STAMPS)/place.sum: $(STAGES)/4_pdn.odb FORCE
 $(STAMPS)/stitch.sum: $(STAGES)/5_1_place_global.odb FORCE
 	$(call stamp,$(STAGES)/5_1_place_global.odb flow/stitch.tcl $(VIEWS) $(SDC))
 $(STAMPS)/detail.sum: $(STAGES)/5_2_scan_stitch.odb FORCE
-	$(call stamp,$(STAGES)/5_2_scan_stitch.odb flow/detail.tcl $(VIEWS))
+	$(call stamp,$(STAGES)/5_2_scan_stitch.odb flow/detail.tcl flow/array_group.tcl $(VIEWS))
 $(STAMPS)/repair.sum: $(STAGES)/5_3_place_detail.odb FORCE
 	$(call stamp,$(STAGES)/5_3_place_detail.odb flow/repair.tcl flow/array_group.tcl $(VIEWS) $(SDC))
 $(STAMPS)/cts.sum: $(STAGES)/6_repair.odb FORCE

@@ -5,6 +5,11 @@
 source $::env(PROJECT_ROOT)/flow/views.tcl
 load_stage $::env(IN_DB)
 
+# Cells that global placement left over a bank or in another's channel
+# go to the spine first
+source $::env(PROJECT_ROOT)/flow/array_group.tcl
+update_array_group
+
 # No placement padding: the legalizer crashes checking it next to the
 # array region's boundary
 detailed_placement
