@@ -147,7 +147,7 @@ puts "CTS fanout split buffers $split_index"
 
 source $::env(PROJECT_ROOT)/flow/array_group.tcl
 update_array_group
-detailed_placement
+detailed_placement -max_displacement $::legal_window
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
@@ -332,7 +332,7 @@ for {set round 1} {$round <= 12} {incr round} {
 set left [lsort -real [dict values [clock_deficits]]]
 puts [format "BALANCE remaining deficits %.3f to %.3f ns" [lindex $left 0] [lindex $left end]]
 update_array_group
-detailed_placement
+detailed_placement -max_displacement $::legal_window
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -410,7 +410,7 @@ repair_timing -hold -hold_margin 0.10 -max_utilization 80
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 update_array_group
-detailed_placement
+detailed_placement -max_displacement $::legal_window
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

@@ -12,7 +12,7 @@ update_array_group
 
 # No placement padding: the legalizer crashes checking it next to the
 # array region's boundary
-detailed_placement
+detailed_placement -max_displacement $::legal_window
 optimize_mirroring
 check_placement -verbose
 

@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+detailed_placement -max_displacement $::legal_window
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 

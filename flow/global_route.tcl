@@ -63,7 +63,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 update_array_group
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $::legal_window
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -78,7 +78,7 @@ repair_timing -hold -hold_margin 0.10 -max_utilization 80
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 update_array_group
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $::legal_window
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
 # ----------------------------------------------------------------------------

@@ -78,7 +78,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -ski
 source $::env(PROJECT_ROOT)/flow/array_group.tcl
 update_array_group
 
-detailed_placement
+detailed_placement -max_displacement $::legal_window
 estimate_parasitics -placement
 
 # Legalization moves cells away from where repair sized them, and a few
@@ -90,7 +90,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 update_array_group
-detailed_placement
+detailed_placement -max_displacement $::legal_window
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -29,7 +29,7 @@ puts [format "SCAN_HOLD after fast %.3f slow %.3f" [worst_slack -min -corner fas
 
 source $::env(PROJECT_ROOT)/flow/array_group.tcl
 update_array_group
-detailed_placement
+detailed_placement -max_displacement $::legal_window
 check_placement -verbose
 global_connect
 

@@ -101,6 +101,12 @@ proc load_stage {db} {
 }
 
 # Pads, clock gates kept for the RTL, and cells the platform bars
+# The legalizer's default search of 500 sites and 100 rows is shorter than
+# a bank row, so a cell that repair dropped over a bank or into a channel
+# found no site (DPL-0036, first release attempts). Cells still take the
+# nearest legal site.
+set legal_window {1000 600}
+
 proc set_flow_dont_use {} {
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
