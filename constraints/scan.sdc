@@ -48,9 +48,18 @@ set scan_inputs [get_ports {rx_data[*] scan_en}]
 set_input_delay -clock clk -max $io_max $scan_inputs
 set_input_delay -clock clk -min 0.0     $scan_inputs
 
-set scan_outputs [get_ports {out_data[*] out_frame out_clk ctl_* irq}]
+set scan_outputs [get_ports {out_data[*] out_frame out_clk ctl_sync ctl_noise_on irq}]
 set_output_delay -clock clk -max $io_max $scan_outputs
 set_output_delay -clock clk -min 0.0     $scan_outputs
+
+# The rx_clk and spi_sclk chains end on ctl_noise_high and ctl_load, which
+# the tester strobes against their own clocks. Against clk, the crossing
+# bounds below held a chain end that is also a holding register to 7.5 ns
+# (r26: u_spi.write_data[15], -19.5 ns).
+set_output_delay -clock rx_clk -max $io_max [get_ports ctl_noise_high]
+set_output_delay -clock rx_clk -min 0.0     [get_ports ctl_noise_high]
+set_output_delay -clock spi_sclk -max $io_max [get_ports ctl_load]
+set_output_delay -clock spi_sclk -min 0.0     [get_ports ctl_load]
 
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sclk -max $io_max $spi_inputs
@@ -65,11 +74,12 @@ set_output_delay -clock spi_sclk -clock_fall -min 0.0     [get_ports spi_miso]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# The tester holds reset steady around every clock pulse and drives it, like
-# every scan input, at most 40% into the period. The pin is bounded by the
-# rest of the period and has no hold check. A core period here missed by
-# 0.6 ns on the SRAM-driving registers' synchronous resets (r26).
-set_max_delay [expr {$test_period - $io_max}] -ignore_clock_latency -from [get_ports rst_n]
+# The tester drives reset like every scan input, at most 40% into the
+# period, and holds it steady around every clock pulse, so it has no hold
+# check. A crossing bound of one core period here missed by 0.6 ns on the
+# SRAM-driving registers' synchronous resets (r26).
+set_input_delay -clock clk -max $io_max [get_ports rst_n]
+set_input_delay -clock clk -min 0.0     [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
@@ -78,9 +88,3 @@ set_false_path -hold -from [get_ports rst_n]
 
 source [file join [file dirname [info script]] crossings.sdc]
 
-# The rx_clk and spi_sclk chains end on registers that the crossing bounds
-# above also name, and those bounds would hold the scan outputs to a core
-# period. Their chain ends are timed at the test period like every other
-# scan output (r26 ended the spi_sclk chain on u_spi.write_data[15]).
-set_max_delay $test_period -from [get_cells {u_capture.*}] -to [get_ports ctl_noise_high]
-set_max_delay $test_period -from [get_cells {u_spi.*}]     -to [get_ports ctl_load]

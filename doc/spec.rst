@@ -578,11 +578,11 @@ soft reset into the rx_clk reset synchronizer. No path is false for setup, and n
 In scan mode every clock pin has a 50 ns period, ``test_mode`` is held at
 1 by case analysis and ``scan_en`` is left free, so that shift and capture
 are both timed. All scan inputs and outputs have 0 / 20 ns (40%) delays.
-``rst_n`` is driven by the tester like a scan input, so its paths are
-bounded by the remaining 30 ns, with no hold check. The chain ends of the
-rx_clk and spi_sclk chains are timed to their scan outputs at the test
-period, because the crossing bounds of section 8.3 would otherwise hold
-those paths to 7.5 ns.
+``rst_n`` is driven by the tester like a scan input, with a 20 ns input
+delay against clk and no hold check. The scan outputs of the rx_clk and
+spi_sclk chains (``ctl_noise_high`` and ``ctl_load``) are strobed against
+those clocks, so that the crossing bounds of section 8.3 do not hold a
+chain end that is also a holding register to 7.5 ns.
 Eight chains are stitched after global placement, ordered by location:
 six on clk, one on rx_clk and one on spi_sclk. Falling-edge flip-flops
 lead their chain, and no chain ends on the first stage of a synchronizer.

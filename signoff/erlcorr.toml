@@ -89,18 +89,9 @@ modes  = ["scan"]
 from   = ["rst_n"]
 reason = "in scan test every reset follows rst_n directly, and the tester changes it only between clock pulses"
 
-# Scan test: the rx_clk and spi_sclk chain ends reach their output pins
-# through the test multiplexers, which the tester strobes after the shift
-# edge. Stitching by location picks the last register of each chain, so
-# the entry names the chains' units (r26 ended on u_spi.write_data[15]).
-[[crossing]]
-scheme = "other"
-modes  = ["scan"]
-from   = ["u_capture.*", "u_spi.*"]
-to     = ["ctl_noise_high", "ctl_load"]
-reason = "chain ends of the rx_clk and spi_sclk chains, strobed by the tester at the 20 MHz shift rate on all clocks"
-
-# Scan test: the receiver inputs are driven by the tester against clk
+# Scan test: the receiver inputs are driven by the tester against clk.
+# The rx_clk and spi_sclk chain ends are strobed against their own clocks
+# (scan.sdc), so they cross no clock.
 [[crossing]]
 scheme = "other"
 modes  = ["scan"]
