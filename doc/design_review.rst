@@ -70,24 +70,37 @@ R20    M    A soft reset one cycle after ctl_sync rose   The soft reset starts i
 R21    S    In scan shift a rising-edge chain head sees  Each clk chain starts at a falling-edge         scan flush, r23
             the tester's input change 3 ns of tree       register at the core's west edge. Its clock     scan-mode slack, r23
             later. The hold delay it needs breaks the    inverter moves up the tree to a net early       clock skew and insertion
-            7.5 ns functional bound of the same path.    enough, so the heads balance with the rest.     delay, r25
-R22    S    Setup at slow missed by 1.330 ns in the      Booth rows in carry-save form with a final      sign-off slack, r25
+            7.5 ns functional bound of the same path.    enough, so the heads balance with the rest.     delay, r27
+R22    S    Setup at slow missed by 1.330 ns in the      Booth rows in carry-save form with a final      sign-off slack, r27
             solver's dot product and operand selects     adder stage of their own. Selects decoded one   test=workload (cycles)
             once routed (r24).                           cycle ahead into registers.
-R23    M    Scan capture from rx_data into the rx_clk    Those paths get 0.30 ns of hold uncertainty     scan-mode slack, r25
+R23    M    Scan capture from rx_data into the rx_clk    Those paths get 0.30 ns of hold uncertainty     scan-mode slack, r27
             registers lost 0.225 ns of hold in routing   in the scan hold repair, the other shift
             (r24).                                       paths keep 0.10 ns.
-R24    S    The frame buffer's outputs drove 105 fF      A buffer at every single-port SRAM output.      electrical sign-off, r25
+R24    S    The frame buffer's outputs drove 105 fF      A buffer at every single-port SRAM output.      electrical sign-off, r27
             against 64 fF, and bank address pins missed  Repair with slow, typical and fast loaded.
             their typical and fast slew limits (r24).
-R25    S    rx_clk's falling-edge capture registers      One inverter per falling-edge group, moved up   clocks sign-off, r25
+R25    S    rx_clk's falling-edge capture registers      One inverter per falling-edge group, moved up   clocks sign-off, r27
             arrived 0.7 ns late through cloned leaf      its tree and balanced against the rising
             inverters, over the port skew limit (r24).   branch.
 R26    S    The first rail above every SRAM lost half    5 um grid halo at the SRAM tops, Metal4 pairs   ir sign-off, current
-            its Metal4 vias, and the west and east pads  at every row end, TopMetal2 straps carried      density, r25
+            its Metal4 vias, and the west and east pads  at every row end, TopMetal2 straps carried      density, r27
             fed the core through the Metal5 stripe ends  on to the ring.
             (1.632% drop, 1.36 of the current limit).
-R27    M    The array's pre-accumulators switch every    Decap in the free sites of the array and        drc sign-off, r25
+R27    M    The array's pre-accumulators switch every    Decap in the free sites of the array and        drc sign-off, r27
             cycle and the flow placed no decap.          around the dump adder, before detailed
                                                          routing.
+R28    S    Solver, sequencer and buffer cells in the    Each bank channel is an exclusive region of     sign-off slack, r27
+            bank channels reached the logic above only   the cells that serve its banks. Other cells
+            round a bank row, with 0.2 pF nets on the    go to the spine before legalization.
+            worst setup paths (r26).
+R29    S    Synthesis recoded the solver's selects and   Selects held one-hot in the RTL, the state      rtl sign-off, r27
+            state one-hot under their RTL names, so      kept binary by an encoding attribute.
+            1,081 registers were unproved (r26).
+R30    S    The ECO stage left 293 clock trunks open,    Every trunk is destroyed and routed again       routing and LVS
+            having ripped up their pin tapers with no    from new guides in the ECO stage.               sign-off, r27
+            guides to route them again (r26).
+R31    M    The rows between the bank block and the      Metal4 links every 19 um over those rows and    ir sign-off, current
+            array drew 1.65 of the current limit on one  a Metal5 pair just below the array.             density, r27
+            Metal4 link every 75.6 um (r26).
 =====  ===  ===========================================  ==============================================  =======================

@@ -741,7 +741,8 @@ Database               Script                      Work
                                                    array region
 ``3_scan.odb``         ``flow/scan.tcl``           scan flip-flops, before the grid
 ``4_pdn.odb``          ``flow/pdn.tcl``            ring, straps, rails, SRAM grid
-``5_1_place_global``   ``flow/place.tcl``          tie cells, reset and enable trees, global placement
+``5_1_place_global``   ``flow/place.tcl``          tie cells, reset and enable trees, bank channel
+                                                   regions, global placement
 ``5_2_scan_stitch``    ``flow/stitch.tcl``         eight chains by location
 ``5_3_place_detail``   ``flow/detail.tcl``         legalization
 ``6_repair.odb``       ``flow/repair.tcl``         buffers at the single-port SRAM outputs,
@@ -756,6 +757,7 @@ Database               Script                      Work
                                                    decap and fill cells (``flow/decap.tcl``)
 ``8_2_detail_route``   ``flow/detail_route.tcl``   detailed routing, antenna check
 ``9_eco.odb``          ``flow/eco.tcl``            extracted timing, last repair, incremental routing
+                                                   of the changed nets and of every clock trunk
 ``final.odb``          ``flow/final.tcl``          final database, DEF and netlist
 ``final.gds``          ``flow/finish_gds.py``      stream, seal ring and fill
 =====================  ==========================  ==================================================
@@ -768,7 +770,10 @@ Its timing mode runs once no pre-placement buffer trees are in the
 netlist, but together with the routability mode it doubled the overflow
 of global routing (run r25).
 The routing tracks of Metal1 to Metal5 are laid on the cells' pin grid
-(0.48 um across, 0.42 um up) before global routing.
+(0.48 um across, 0.42 um up) before global routing. Every legalization
+searches up to 1,000 um across and 600 um up for a site, because the
+default window is shorter than a bank row. The bank channel regions end
+before antenna repair, whose diodes are legalized inside the command.
 
 11 Results
 ==========
