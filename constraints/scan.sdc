@@ -74,12 +74,9 @@ set_output_delay -clock spi_sclk -clock_fall -min 0.0     [get_ports spi_miso]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# The tester drives reset like every scan input, at most 40% into the
-# period, and holds it steady around every clock pulse, so it has no hold
-# check. A crossing bound of one core period here missed by 0.6 ns on the
-# SRAM-driving registers' synchronous resets (r26).
-set_input_delay -clock clk -max $io_max [get_ports rst_n]
-set_input_delay -clock clk -min 0.0     [get_ports rst_n]
+# The tester holds reset steady around every clock pulse, so the reset pin
+# is bounded like a crossing and has no hold check
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------

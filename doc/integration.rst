@@ -290,8 +290,8 @@ full load of the longest chain takes 1,391 cycles (69.6 us). Scan inputs
 and outputs are timed with 20 ns (40% of the cycle) external delays,
 which means the tester changes the inputs at most 20 ns after the rising
 clock edge and strobes the outputs at least 20 ns before the next one.
-``rst_n`` is treated like a scan input: it may change at most 20 ns after
-a clock edge and must then stay steady until the next edge.
+``rst_n`` must change only between clock pulses and reach its registers
+within 7.5 ns, as in operation.
 
 The tester changes a scan input at the clock edge on the pins, about
 3 ns before that edge reaches the registers. Each chain therefore starts
