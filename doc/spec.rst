@@ -578,9 +578,9 @@ soft reset into the rx_clk reset synchronizer. No path is false for setup, and n
 In scan mode every clock pin has a 50 ns period, ``test_mode`` is held at
 1 by case analysis and ``scan_en`` is left free, so that shift and capture
 are both timed. All scan inputs and outputs have 0 / 20 ns (40%) delays.
-``rst_n`` keeps its 7.5 ns bound with no hold check, since sign-off
-wants an asynchronous input without a hold check bounded by
-``set_max_delay``, and the locked limits allow at most 7.5 ns. The scan outputs of the rx_clk and
+``rst_n`` keeps its 7.5 ns bound with no hold check, because an
+asynchronous input must be bounded by ``set_max_delay`` and no bound may
+exceed 7.5 ns. The scan outputs of the rx_clk and
 spi_sclk chains (``ctl_noise_high`` and ``ctl_load``) are strobed against
 those clocks, so that the crossing bounds of section 8.3 do not hold a
 chain end that is also a holding register to 7.5 ns.
