@@ -39,6 +39,19 @@ LVS and parasitics, and setup misses by 1.612 ns on 48 endpoints.
 Run r25 tried timing- and routability-driven placement, whose global
 route did not converge (`runs/r25.rst`).
 
+Since r26 (85f1ebe to 24db8f6): the ECO stage routes every clock trunk
+afresh, which on r26's routed database left 0 open nets and no routing
+marker (293 opens before); each bank channel is an exclusive region of
+the cells that serve its banks, which on r26's netlist took the
+global-route WNS from -2.516 to -0.463 ns but TNS from -8.3 to -184 ns
+(`runs/r26_trials.rst`); the solver's selects are one-hot in the RTL and
+its state is kept binary, so the rtl check proves every register of the
+synthesized netlist; Metal4 links over the rows above the bank block
+bring current density on r26's layout to 0.915 of the derated limit; the
+scan outputs of the rx_clk and spi_sclk chains are timed against their
+own clocks. Run r27, the release run, builds them from a clean checkout
+(`runs/r27.rst`).
+
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
 from a report, a review or a failing test. One such change was made at
 a9b5f40, because run r24 missed setup at the slow corner by 1.330 ns on
