@@ -219,7 +219,7 @@ def simulate(netlist, models, testbench, top, work, plusargs, log_name, probe=No
 
     # Run
     run_log = work / f"{log_name}.log"
-    command = ["vvp", "-n", str(program)] + plusargs
+    command = ["vvp", "-n", str(program.resolve())] + plusargs
     with open(run_log, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=work)
     text = run_log.read_text()

@@ -66,7 +66,7 @@ set units {
   u_sequencer {sequencer}
 }
 set order {{correlator array} {long accumulator} {gain solver} {input capture} {output port}
-           {host interface} {sequencer} {chip top} {clock trees} pads}
+           {host interface} {sequencer} {chip top} {clock trees} decap pads}
 
 proc plain {name} { return [string map {\\ {}} $name] }
 
@@ -77,7 +77,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER PAD_SPACER COVER COVER_BUMP} || [$master isFiller]} continue
   set name [plain [$inst getName]]
-  if {[$master isPad]} {
+  if {[string match sg13g2_decap_* [$master getName]]} {
+    dict set unit_of $name decap
+  } elseif {[$master isPad]} {
     dict set unit_of $name pads
   } elseif {[regexp {^([^./]+)[./]} $name -> top] && [dict exists $units $top]} {
     dict set unit_of $name [dict get $units $top]
