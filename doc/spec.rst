@@ -700,15 +700,15 @@ global routing and repair and before detailed routing, because decap
 cells placed after detailed routing broke the Metal1 spacing rule M1.b.
 The Liberty gives no capacitance for these cells, so it is taken from the
 kit's SPICE models at 1.2 V and 25 C (17.9 fF for ``sg13g2_decap_4`` and
-35.5 fF for ``sg13g2_decap_8``). The decap placed on run r24's global-routing
+35.5 fF for ``sg13g2_decap_8``). The decap placed on run r27's global-routing
 database is given in the following table.
 
 ======  ==============================  ======  ===========
 Region  Extent (x by y, um)             Cells   Capacitance
 ======  ==============================  ======  ===========
-array   393.1-1660.2 by 1151.0-1614.4   7,205   219 pF
-spine   1106.4-1402.6 by 519.2-1147.8   6,966   224 pF
-total                                   14,171  443 pF
+array   393.1-1660.2 by 1151.0-1613.6   7,719   237 pF
+spine   1106.4-1402.6 by 583.5-1155.3   5,079   162 pF
+total                                   12,798  399 pF
 ======  ==============================  ======  ===========
 
 The final GDS is filled inside the seal ring on every layer from Activ to
@@ -726,6 +726,33 @@ the static drop, each core supply pad feeds the strap of its net nearest
 to it, where the strap leaves the pad row. ``scripts/power_sources.tcl``
 writes these 12 points from the database into
 ``signoff/erlcorr.power.toml``.
+
+The drop and current density of run r27 are given in the following
+table. Sign-off's static analysis starts from the power of the
+workload's peak window at the typical corner (113.0 mW on the core
+rails) and feeds each rail at its 6 pad points. The drop is judged at
+1.0 times that power against 1.6%, which is 2% at 1.25 times, and
+``scripts/current_density.py`` multiplies every segment's current by 1.25
+and compares it with 60% of the technology LEF's DC limit.
+
+=========  ============================  ==============================================  ==============================
+Rail       Worst drop                    Worst wire                                      Worst via
+=========  ============================  ==============================================  ==============================
+VDD        9.2 mV, 0.767%, at            Metal1 0.26 um, 0.121 mA, 0.775, pin of         Via4 x 6, 0.394 mA, 0.274, at
+           (941.8, 1621.6)               ``u_capture.fifo_word[222]`` (452.3, 1145.0)     (2115.1, 1947.8)
+VSS        9.2 mV, 0.765%, at            Metal1 0.26 um, 0.146 mA, 0.935, pin of         Via4 x 6, 0.319 mA, 0.222, at
+           (906.4, 1617.6)               ``_36371_`` (508.2, 1617.6)                     (1398.9, 507.6)
+=========  ============================  ==============================================  ==============================
+
+The script's own lines for VSS read:
+
+.. code-block:: text
+
+   VSS: 113.0 mW at 0.00 V, fed at 6 points
+     worst drop 9.2 mV (0.765% of 1.20 V) at hold12882 (906.44, 1617.63)
+     worst wire  0.935 of 60% of the LEF limit, 0.1459 mA against 0.1560, Metal1 0.26 um wide (pin of _36371_)
+     worst via   0.222 of 60% of the LEF limit, 0.0532 mA per cut against 0.2400, Via4 x 6 cuts
+   PASS current_density: VDD, VSS within 60% of the limits, worst 0.935 of it
 
 10 Flow
 =======
@@ -779,26 +806,25 @@ before antenna repair, whose diodes are legalized inside the command.
 11 Results
 ==========
 
-The figures below come from run r24, and the picture from run r26. r24 was built by the stages of
-commit 8711dc4, passed unchanged through the ECO stage and streamed with
-its seal ring and fill, and the whole sign-off ran on it with the
-configuration of 2fbc4cb. The main figures are given in the following
+The figures below come from run r27, the release run, built from a clean
+checkout (``runs/r27.rst``). The main figures are given in the following
 table. Every miss is listed in ``signoff/pending`` and in the run record.
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-standard cells after routing       58,634 placed, fill left out
-utilization, fill left out         0.703
-setup WNS, func, slow corner       -1.330 ns, inside the solver's dot product
-hold, func, every corner           met, +0.094 ns at fast
-clk skew and insertion delay       1.156 ns and 3.573 ns (scan input registers)
-VDD static drop                    1.632%
-detailed-route violations          0
-antenna violations                 0
+standard cells after routing       54,643 placed, fill left out
+utilization, fill left out         0.691
+setup WNS, func, slow corner       -0.275 ns, the solver's gain registers
+hold, func, every corner           met, +0.092 ns at fast
+hold, scan, fast corner            -0.148 ns, scan enables of solver registers
+clk skew and insertion delay       0.490 ns and 2.907 ns
+static drop, VDD and VSS           0.767% and 0.765%
+current density, worst wire, via   0.935 and 0.274 of 60% of the LEF limit
+DRC, LVS, routing opens            0, clean, 0
+antenna                            1 clock net at a ratio of 215.5
 =================================  ==========================================
 
 .. figure:: routed.png
 
-   Routed chip of run r26, without the top-metal straps. The table above
-   gives run r24; run r26's figures are in its record.
+   Routed chip of run r27, without the top-metal straps.

@@ -26,3 +26,4 @@ r24,a1d8efd + 6cbf898,global route (congested after repair),,,,,,
 r24b,8711dc4 stages + 2fbc4cb sign-off,whole sign-off,-1.330,-21.09,-0.125,0,0,1219944
 r25,072412d,global route (stopped after 558 overflow rounds),,,,3359 after 3 rounds,,
 r26,e21419f,whole sign-off (FAIL: 293 clock opens after the ECO),-1.612,-14.87,-0.010,0,516 routing markers,1190500
+r27,43b415a (24db8f6 from scan hold),whole sign-off (FAIL: setup -0.275 ns; rtl routing drc lvs met),-0.275,-57.87,-0.148 (scan) +0.092 (func),0,0,1182657
