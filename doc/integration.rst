@@ -19,7 +19,7 @@ sync and noise controls of the receivers and is configured over SPI.
 The die is 2,510 x 2,510 um in IHP SG13G2 and carries 64 pads, 44 for
 signals and 20 for supplies, each with a 70 x 70 um bond pad. The core
 runs at 1.2 V and the pad ring at 3.3 V. The figures in this document
-come from run r24 unless another run is named. The register map, the
+come from run r27, the release run, unless another run is named. The register map, the
 sample format and the output frame are given in the interface
 specification.
 
@@ -36,7 +36,7 @@ the south edge from east to west. The bond pads stand on a pitch of
 114 um, and the centre of site 0 lies 394 um from the corner at which its
 edge starts. Every bond-pad centre lies 105 um inside the die edge. With
 the origin at the south-west corner of the die, the centre of site s is
-placed as given in the following table (run r24).
+placed as given in the following table (run r27).
 
 ======  ====================  ====================
 Edge    x (um)                y (um)
@@ -143,7 +143,7 @@ peak.
 No order between VDD and IOVDD has been verified. ``rst_n`` must be held
 low while the supplies ramp and until ``clk`` and ``rx_clk`` run, and then
 for the minimum length given below. A four-state simulation of the final
-netlist shows all 12 outputs known after the reset (run r24). The resets
+netlist shows all 12 outputs known after the reset (run r27). The resets
 and their timing at the pins are given in the following table.
 
 ===============  ==========  =========================================================
@@ -179,8 +179,8 @@ Pin           Direction  Frequency    Requirement
 ``out_clk``   out        33.33 MHz    ``clk`` / 4, two ``clk`` cycles high and two low
 ============  =========  ===========  ===========================================
 
-The delay from the ``clk`` pin to the registers is 3.573 ns at the slow
-corner (run r24). It is inside every output budget below, so a board
+The delay from the ``clk`` pin to the registers is at most 2.907 ns at
+the slow corner (run r27). It is inside every output budget below, so a board
 needs no clock alignment beyond these budgets.
 
 6 Port timing
@@ -270,27 +270,29 @@ status bit is set.
 directly, the scan chain ends replace the functional outputs and
 ``scan_en`` = 1 shifts the chains. Eight chains are stitched, six on
 ``clk``, one on ``rx_clk`` and one on ``spi_sclk``. The chains are given
-in the following table (run r24).
+in the following table (run r27).
 
 =====  ============  ===================  ============  ======
 Chain  Scan input    Scan output          Clock         Length
 =====  ============  ===================  ============  ======
-0      rx_data[0]    out_data[0]          clk           1,391
-1      rx_data[1]    out_data[1]          clk           1,391
-2      rx_data[2]    out_data[2]          clk           1,391
-3      rx_data[3]    out_data[3]          clk           1,391
-4      rx_data[4]    out_frame            clk           1,391
-5      rx_data[5]    ctl_noise_on         clk           1,388
+0      rx_data[0]    out_data[0]          clk           1,398
+1      rx_data[1]    out_data[1]          clk           1,398
+2      rx_data[2]    out_data[2]          clk           1,398
+3      rx_data[3]    out_data[3]          clk           1,398
+4      rx_data[4]    out_frame            clk           1,398
+5      rx_data[5]    ctl_noise_on         clk           1,398
 6      rx_data[6]    ctl_noise_high       rx_clk        483
 7      rx_data[7]    ctl_load             spi_sclk      97
 =====  ============  ===================  ============  ======
 
 Every clock pin is pulsed at 20 MHz (50 ns) in shift and capture, so a
-full load of the longest chain takes 1,391 cycles (69.6 us). Scan inputs
+full load of the longest chain takes 1,398 cycles (69.9 us). Scan inputs
 and outputs are timed with 20 ns (40% of the cycle) external delays,
 which means the tester changes the inputs at most 20 ns after the rising
 clock edge and strobes the outputs at least 20 ns before the next one.
-``rst_n`` must change only between clock pulses and reach its registers
+``ctl_noise_high`` and ``ctl_load`` are strobed against ``rx_clk`` and
+``spi_sclk``, the clocks of their chains, and the other outputs against
+``clk``. ``rst_n`` must change only between clock pulses and reach its registers
 within 7.5 ns, as in operation.
 
 The tester changes a scan input at the clock edge on the pins, about
@@ -300,7 +302,7 @@ half a shift cycle after it changes: the six ``clk`` chains at
 ``u_scan_head_0`` to ``u_scan_head_5``, and the ``rx_clk`` and
 ``spi_sclk`` chains at their first capture registers, which already use
 the falling edge. A flush through all eight chains on the final netlist
-returned every bit (run r24).
+returned every bit (run r27).
 
 8 Hand-off views
 ================
@@ -331,36 +333,22 @@ View                               Content
 9 Known limitations
 ===================
 
-The chip has not passed sign-off. The items below are open in run r24,
-each with its figure, and will be updated from the release run.
+The chip has not passed sign-off. The items below are open in run r27,
+the release run, each with its figure.
 
-- Setup timing misses by 1.330 ns at the slow corner on 57 registers of
-  the solver's dot-product unit, where weak gates drive long routed nets.
-  The typical and fast corners meet 7.5 ns (+1.387 ns and +1.786 ns). A
-  part at the slow corner needs a ``clk`` period of about 8.9 ns.
-- Scan capture misses hold by 0.125 ns at the fast corner on
-  ``rx_data[20]``. A tester that changes ``rx_data`` at least 0.2 ns after
-  the ``clk`` edge in capture cycles avoids it.
-- The ``clk`` tree has 1.156 ns of skew and 3.573 ns of insertion delay
-  against targets of 0.6 ns and 3.5 ns, set by the six falling-edge scan
-  input registers, which arrive 0.7 ns after the other registers. The
-  ``rx_clk`` capture registers spread 0.691 ns against 0.675 ns, and two
-  clock pins see 244 ps of slew at the typical corner. On 854 of 1,132
-  clock trunk nets the router narrows the double-width rule to the
-  default width at the pins.
-- Electrical limits are exceeded on 101 pins for slew, 25 for capacitance
-  and 4 for fanout at the slow corner, on long nets from weak drivers, the
-  frame buffer's SRAM outputs, the bank SRAMs' address pins and four
-  gated clock roots of the array.
-- The static drop on VDD is 1.632% against 1.6% in the peak window. At
-  1.25 times the peak current, 7 VDD segments (worst a cell's Metal1
-  supply pin at 1.36 times 60% of the LEF limit) and 2 VSS segments (at
-  1.00) exceed the derated current-density limit. The VSS drop is 0.90%.
-- Metal2 density is below the global 35% and below 25% in nine 800 um
-  windows, and Metal3 in three, because the pad ring and the SRAMs take
-  no fill on those layers.
-- The ECO stage has not yet routed a changed database, and five mutants
-  of the RTL survive the testbench, none of which any pin-level test
-  within the specified timing has been found to detect.
+- Setup timing misses by 0.275 ns at the slow corner on 373 of the
+  solver's gain registers, whose shift enables are decoded in one cycle
+  from a 16-bit compare. The typical and fast corners meet 7.5 ns
+  (+1.144 ns and +1.629 ns). A part at the slow corner needs a ``clk``
+  period of about 7.8 ns.
+- Scan capture misses hold by 0.148 ns at the fast corner from
+  ``scan_en`` into the scan enables of 76 solver registers. A tester that
+  changes ``scan_en`` at least 0.2 ns after the ``clk`` edge avoids it.
+- One clock pin (``u_scan_head_0``) sees 208 ps of slew at the typical
+  corner against 150 ps, and eight bank SRAM address pins exceed their
+  slew limit (0.744 ns against 0.595 ns at slow).
+- One clock net exceeds the antenna ratio (215.5 against 200).
+- On 428 segments the router narrows the clock trunks' double-width rule
+  beyond the pins' cells.
 - The IOVDD power and the SRAM and pad shares of the power are
   estimates (section 3.2).
