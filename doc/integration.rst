@@ -118,23 +118,23 @@ gate-level simulation of the reference workload, four frames of the
 calibration sequence with all receivers active. The peak window is the
 3 us of that workload in which correlated noise is high, the solver runs
 and a drain of the accumulator is in progress. The results are
-given in the following table (run r24).
+given in the following table (run r27).
 
 ==================  ============  ============  ==========================
 Rail                Peak window   Workload      Current at the peak
                                   average
 ==================  ============  ============  ==========================
-VDD                 115.0 mW      106.7 mW      95.9 mA, 16.0 mA per pad
+VDD                 113.0 mW      106.5 mW      94.1 mA, 15.7 mA per pad
 IOVDD               4.2 mW        4.4 mW        1.3 mA
-Chip                119.3 mW      111.1 mW
+Chip                117.2 mW      110.9 mW
 ==================  ============  ============  ==========================
 
 The IOVDD figures are estimates. The pads' Liberty models hold the core
 side and the pad side of each pad together, so the whole pad power is
 counted on IOVDD, which overstates IOVDD and understates VDD by at most
 4.2 mW. The SRAM power (2.1 mW at the peak) also rests on the macros'
-abstract models. Leakage is 0.02 mW at the typical corner and 0.07 mW at
-the slow corner (1.08 V, 125 C). The clock trees take 48.4 mW of the
+abstract models. Leakage is 0.03 mW at the typical corner and 0.07 mW at
+the slow corner (1.08 V, 125 C). The clock trees take 48.7 mW of the
 peak.
 
 4 Power-up and reset

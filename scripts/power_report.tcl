@@ -75,11 +75,13 @@ set unit_of [dict create]
 set open {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER PAD_SPACER COVER COVER_BUMP} || [$master isFiller]} continue
   set name [plain [$inst getName]]
   if {[string match sg13g2_decap_* [$master getName]]} {
     dict set unit_of $name decap
-  } elseif {[$master isPad]} {
+    continue
+  }
+  if {[$master getType] in {CORE_SPACER PAD_SPACER COVER COVER_BUMP} || [$master isFiller]} continue
+  if {[$master isPad]} {
     dict set unit_of $name pads
   } elseif {[regexp {^([^./]+)[./]} $name -> top] && [dict exists $units $top]} {
     dict set unit_of $name [dict get $units $top]
