@@ -140,9 +140,19 @@ draw leakage and had no unit, and ran again after the fix in
    PASS scan flush: 8 chains of 1398, 1398, 1398, 1398, 1398, 1398, 483, 97 flip-flops
    PASS reset X: 12 outputs known in 1334 samples over 10 us after a 400 ns reset
 
-Every failing case failed as it must (floorplan, both clock-tree cases,
-current density, bonding list and scan flush; the reset case was running
-when this record was written).
+Every failing case failed as it must: the floorplan, both clock-tree
+cases, current density, bonding list, scan flush (chain 7 cut to 54
+registers) and reset simulation (ctl_noise_on unknown).
+
+``make views`` then wrote every hand-off view into ``build/views``:
+``erlcorr.gds``, ``erlcorr.lef``, ``erlcorr_{slow,typ,fast}.lib`` (one
+session a corner), ``erlcorr.v``, ``erlcorr_physical.v``,
+``erlcorr_{slow,typ,fast}.spef``, ``erlcorr_func.sdc``,
+``erlcorr_scan.sdc``, ``bonding_list.csv`` and the power, drop and
+current-density reports. The power report gives 117.2 mW in the peak
+window and 110.9 mW over the whole workload at typical (VDD 113.0 and
+106.5 mW, IOVDD 4.2 and 4.4 mW as estimates), and 0.074 mW of leakage
+at slow.
 
 4 What is left
 --------------
