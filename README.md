@@ -20,7 +20,7 @@ in `runs/`.
 
 ## Status
 
-Release 1.0 is tagged `release-1.0`. Its database was built by run r27
+Release 1.0 is commit fc2be62, tagged `release-1.0`. Its database was built by run r27
 from a clean checkout of 43b415a, brought to 24db8f6 before the scan hold
 stage (that commit changes only the scan-mode `rst_n` bound and
 documents), with one `make signoff` to the filled GDS and `make views`
