@@ -60,7 +60,7 @@ $(STAMPS)/droute.sum: $(STAGES)/8_1_global_route.odb FORCE
 $(STAMPS)/eco.sum: $(STAGES)/8_2_detail_route.odb FORCE
 	$(call stamp,$(STAGES)/8_2_detail_route.odb flow/eco.tcl flow/decap.tcl $(VIEWS) $(SDC))
 $(STAMPS)/final.sum: $(STAGES)/9_eco.odb FORCE
-	$(call stamp,$(STAGES)/9_eco.odb flow/final.tcl $(VIEWS))
+	$(call stamp,$(STAGES)/9_eco.odb flow/trunk_width.py flow/final.tcl $(VIEWS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -155,7 +155,10 @@ $(STAGES)/9_eco.odb: $(STAMPS)/eco.sum
 	  || { tail -20 $(REPORTS)/9_eco.log; exit 1; }
 
 $(STAGES)/final.odb: $(STAMPS)/final.sum
-	IN_DB=$(STAGES)/9_eco.odb OUT_DB=$@ OUT_DEF=$(STAGES)/final.def OUT_NETLIST=$(STAGES)/final.v \
+	IN_DB=$(STAGES)/9_eco.odb OUT_DB=$(STAGES)/9_2_trunk_width.odb \
+	  openroad -python -exit -no_init flow/trunk_width.py > $(REPORTS)/9_2_trunk_width.log 2>&1 \
+	  || { tail -20 $(REPORTS)/9_2_trunk_width.log; exit 1; }
+	IN_DB=$(STAGES)/9_2_trunk_width.odb OUT_DB=$@ OUT_DEF=$(STAGES)/final.def OUT_NETLIST=$(STAGES)/final.v \
 	  $(OPENROAD) flow/final.tcl > $(REPORTS)/final.log 2>&1 \
 	  || { tail -20 $(REPORTS)/final.log; exit 1; }
 $(STAGES)/final.def $(STAGES)/final.v: $(STAGES)/final.odb
@@ -271,14 +274,16 @@ clock-tree-narrow-bad: $(FINAL_DB)
 	tail -1 $(REPORTS)/clock_tree_narrow_bad.log | grep -q '^FAIL clock_tree: '
 
 current-density: $(FINAL_DB)
-	DB=$(FINAL_DB) CURRENTS=$(FULL_RUN)/ir openroad -python -exit -no_init scripts/current_density.py
+	DB=$(FINAL_DB) CURRENTS=$(FULL_RUN)/ir INSTANCES=$(FULL_RUN)/power/instances.tsv \
+	  openroad -python -exit -no_init scripts/current_density.py
 
 current-density-bad: $(FINAL_DB)
 	@mkdir -p $(REPORTS)
-	! DB=$(FINAL_DB) CURRENTS=tests/cases/current_density_bad openroad -python -exit -no_init scripts/current_density.py \
-	  > $(REPORTS)/current_density_bad.log 2>&1
+	! DB=$(FINAL_DB) CURRENTS=tests/cases/current_density_bad INSTANCES=tests/cases/current_density_bad/instances.tsv \
+	  openroad -python -exit -no_init scripts/current_density.py > $(REPORTS)/current_density_bad.log 2>&1
 	grep -q '^FAIL VDD: wires and vias above 60% of the limit at 1.25 times the current: [0-9]*, worst Via4' $(REPORTS)/current_density_bad.log
-	tail -1 $(REPORTS)/current_density_bad.log | grep -q '^FAIL current_density: 1 failures'
+	grep -q '^FAIL cell supply pins above 60% of the limit at 1.25 times the current: 2, worst VDD of u_long_acc.bank_rdata' $(REPORTS)/current_density_bad.log
+	tail -1 $(REPORTS)/current_density_bad.log | grep -q '^FAIL current_density: 2 failures'
 
 bonding-list: $(FINAL_DB)
 	@mkdir -p $(REPORTS)

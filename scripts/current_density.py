@@ -355,6 +355,76 @@ def check_net(name, path, shapes, cuts_between, kinds, limits, dbu):
 
 
 # ----------------------------------------------------------------------------
+# Cells' own currents through their supply pins
+# ----------------------------------------------------------------------------
+
+# The solver joins every shape of a cell's supply pin at one terminal node
+# through links of 1 mOhm, so in its results rail current crosses the cell
+# through the pin's dead-end fingers. Each cell's own current is therefore
+# also judged, against the narrowest Metal1 shape of its supply pin.
+def read_powers(path):
+    if not os.path.isfile(path):
+        stop(f"{path} does not exist")
+    powers = {}
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream, delimiter="\t")
+        header = next(reader, None)
+        if header is None or "instance" not in header or "total_w" not in header:
+            stop(f"{path}: header is {header}, without instance and total_w")
+        name_at, total_at = header.index("instance"), header.index("total_w")
+        for line, row in enumerate(reader, start=2):
+            try:
+                powers[row[name_at]] = float(row[total_at])
+            except (ValueError, IndexError):
+                stop(f"{path} line {line} not understood: {' '.join(row)}")
+    if not powers:
+        stop(f"{path} lists no instance")
+    return powers
+
+
+def check_cell_pins(block, nets, powers, limits, dbu):
+    worst = None
+    over = []
+    cells = 0
+    supply = {net.getName() for net in nets}
+    for inst in block.getInsts():
+        name = inst.getName().replace("\\", "")
+        if name not in powers or inst.getMaster().isBlock() or inst.getMaster().isPad():
+            continue
+        milliamps = powers[name] / CORE_SUPPLY * 1e3 * SCALE
+        judged = False
+        for iterm in inst.getITerms():
+            if iterm.getNet() is None or iterm.getNet().getName() not in supply:
+                continue
+            widths = [min(rect.dx(), rect.dy()) for layer, rect in iterm.getGeometries()
+                      if layer.getName() == "Metal1"]
+            if not widths:
+                continue
+            judged = True
+            width_um = min(widths) / dbu
+            limit = DERATE * lookup(limits["Metal1"], width_um) * width_um
+            item = (milliamps / limit, milliamps, limit,
+                    f"{iterm.getNet().getName()} of {name} ({inst.getMaster().getName()}), "
+                    f"narrowest Metal1 shape {width_um:.2f} um")
+            if worst is None or item[0] > worst[0]:
+                worst = item
+            if item[0] > 1.0:
+                over.append(item)
+        cells += judged
+    if not cells:
+        fail("cell pins: no cell with a power figure and a Metal1 supply pin")
+        return None
+    ratio, current, limit, where = worst
+    print(f"\ncell supply pins: {cells} cells, each cell's own current through its narrowest Metal1 supply shape")
+    print(f"  worst pin  {ratio:6.3f} of {DERATE:.0%} of the LEF limit, {current:.4f} mA against {limit:.4f}, {where}")
+    if over:
+        over.sort(key=lambda item: -item[0])
+        fail(f"cell supply pins above {DERATE:.0%} of the limit at {SCALE} times the current: {len(over)}, "
+             f"worst {over[0][3]} {over[0][0]:.2f}")
+    return worst
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -412,6 +482,9 @@ def main():
         shapes = Shapes(block, net, dbu)
         worst_wire, worst_via = check_net(net.getName(), path, shapes, cuts_between, kinds, limits, dbu)
         judged.append((net.getName(), worst_wire, worst_via))
+
+    powers = read_powers(os.environ.get("INSTANCES") or os.path.join(folder, os.pardir, "power", "instances.tsv"))
+    check_cell_pins(block, nets, powers, limits, dbu)
 
     print("")
     if errors:
