@@ -643,6 +643,15 @@ to the default width in the segment that reaches a pin, inside the
 boundary of that pin's cell. A narrowed trunk segment anywhere else is an
 error.
 
+The detailed router narrows every wire of a trunk net to the default
+width within three pitches of each pin's access points, and a Metal2 stub
+there often leaves the pin's cell for the next row. This is fixed when the
+router is compiled. After the ECO, ``flow/trunk_width.py`` therefore gives
+each such stub the rule's width again wherever the rule's spacing is free
+around it, or else the 0.24 um that the Metal2 spacing table asks beside a
+wire of 0.40 um. A stub that a neighbouring route or a pad cell leaves no
+room for stays narrow and is reported.
+
 The targets are at most 0.6 ns of skew and 3.5 ns of insertion delay from
 the pad at the slow corner. They are measured on the routed database by
 ``scripts/clock_tree.tcl``, which also checks that every trunk net

@@ -101,11 +101,14 @@ for inst in block.getInsts():
             add(layer.getName(), place(inst, box), None)
 
 
+# A shape of the net itself that the wider wire does not touch would leave
+# a notch between them (M2.b), so it counts like any other shape
 def clear(owner, layer, box, spacing):
     grown = (box[0] - spacing, box[1] - spacing, box[2] + spacing, box[3] + spacing)
     for key in buckets(layer, grown):
         for other, other_owner in shapes.get(key, ()):
-            if other_owner is not None and other_owner == owner:
+            if other_owner is not None and other_owner == owner and \
+                    other[0] <= box[2] and box[0] <= other[2] and other[1] <= box[3] and box[1] <= other[3]:
                 continue
             if other[0] < grown[2] and grown[0] < other[2] and other[1] < grown[3] and grown[1] < other[3]:
                 return False
