@@ -103,15 +103,21 @@ for inst in block.getInsts():
 
 # A shape of the net itself that the wider wire does not touch would leave
 # a notch between them (M2.b), so it counts like any other shape
-def clear(owner, layer, box, spacing):
-    grown = (box[0] - spacing, box[1] - spacing, box[2] + spacing, box[3] + spacing)
-    for key in buckets(layer, grown):
-        for other, other_owner in shapes.get(key, ()):
-            if other_owner is not None and other_owner == owner and \
-                    other[0] <= box[2] and box[0] <= other[2] and other[1] <= box[3] and box[1] <= other[3]:
-                continue
-            if other[0] < grown[2] and grown[0] < other[2] and other[1] < grown[3] and grown[1] < other[3]:
-                return False
+def touch(one, other):
+    return one[0] <= other[2] and other[0] <= one[2] and one[1] <= other[3] and other[1] <= one[3]
+
+
+# A shape of the net itself that the wider wires do not touch would leave
+# a notch between them (M2.b), so it counts like any other shape
+def clear(owner, layer, boxes, spacing):
+    for box in boxes:
+        grown = (box[0] - spacing, box[1] - spacing, box[2] + spacing, box[3] + spacing)
+        for key in buckets(layer, grown):
+            for other, other_owner in shapes.get(key, ()):
+                if other_owner is not None and other_owner == owner and any(touch(other, own) for own in boxes):
+                    continue
+                if other[0] < grown[2] and grown[0] < other[2] and other[1] < grown[3] and grown[1] < other[3]:
+                    return False
     return True
 
 
@@ -242,6 +248,10 @@ for net in block.getNets():
                 current["segments"].append((last, entry["at"][:2]))
             last = entry["at"][:2]
     changed = False
+    def boxes_of(entry, half):
+        return [(min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                 max(start[0], end[0]) + half, max(start[1], end[1]) + half) for start, end in entry["segments"]]
+
     for entry in paths:
         layer = entry["layer"]
         layer_rule = rule.getLayerRule(layer)
@@ -252,19 +262,37 @@ for net in block.getNets():
             continue
         outside += len(away)
         half = layer_rule.getWidth() // 2
-        boxes = [(min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-                  max(start[0], end[0]) + half, max(start[1], end[1]) + half) for start, end in entry["segments"]]
-        # The rule's spacing first, else the spacing that the layer's table
-        # asks of a wire of the rule's width
-        if all(clear(net.getId(), layer.getName(), box, layer_rule.getSpacing()) for box in boxes):
-            widened += len(away)
-        elif all(clear(net.getId(), layer.getName(), box, layer.getSpacing(layer_rule.getWidth(), 100 * dbu))
-                 for box in boxes):
-            narrow_spacing += len(away)
-        else:
+
+        # The stub alone, else with the narrow wires of the net that it
+        # touches, whose via pads would otherwise leave notches beside it
+        group = [entry]
+        wide = boxes_of(entry, half)
+        touching = [other for other in paths if other is not entry and other["rule"] is None
+                    and other["layer"] == layer
+                    and any(touch(box, mine) for box in boxes_of(other, layer.getWidth() // 2) for mine in wide)]
+        choices = [group, group + touching] if touching else [group]
+        spacings = [layer_rule.getSpacing(), layer.getSpacing(layer_rule.getWidth(), 100 * dbu)]
+        chosen = None
+        for spacing in spacings:
+            for members in choices:
+                boxes = [box for member in members for box in boxes_of(member, half)]
+                if clear(net.getId(), layer.getName(), boxes, spacing):
+                    chosen = (members, boxes, spacing)
+                    break
+            if chosen:
+                break
+        if chosen is None:
             blocked.extend((net.getName(), layer.getName(), start, end) for start, end in away)
             continue
-        entry["rule"] = layer_rule
+        members, boxes, spacing = chosen
+        if spacing == spacings[0]:
+            widened += len(away)
+        else:
+            narrow_spacing += len(away)
+        for member in members:
+            member["rule"] = layer_rule
+        for box in boxes:
+            add(layer.getName(), box, net.getId())
         changed = True
     if changed:
         before = count_shapes(wire)
