@@ -269,6 +269,7 @@ def report_drop(name, stem, feeds, ground):
 
 def check_net(name, path, shapes, cuts_between, kinds, limits, dbu):
     worst_wire = None
+    worst_grid = None
     worst_via = None
     over = []
     unplaced = []
@@ -304,6 +305,8 @@ def check_net(name, path, shapes, cuts_between, kinds, limits, dbu):
                 item = (ratio, milliamps, limit, f"{lower} {width_um:.2f} um wide ({found[1]})", middle)
                 if worst_wire is None or ratio > worst_wire[0]:
                     worst_wire = item
+                if found[1] == "grid" and (worst_grid is None or ratio > worst_grid[0]):
+                    worst_grid = item
                 if ratio > 1.0:
                     over.append(item)
             else:
@@ -336,12 +339,12 @@ def check_net(name, path, shapes, cuts_between, kinds, limits, dbu):
             over.append(item)
 
     print(f"\n{name}: {rows} segments from {path}, {len(vias)} vias carry current")
-    for label, item in (("worst wire", worst_wire), ("worst via", worst_via)):
+    for label, item in (("worst wire", worst_wire), ("grid wire", worst_grid), ("worst via", worst_via)):
         if item is None:
             fail(f"{name}: no {label.split()[1]} judged")
             continue
         ratio, current, limit, where, at = item
-        unit = "mA" if label == "worst wire" else "mA per cut"
+        unit = "mA per cut" if label == "worst via" else "mA"
         print(f"  {label:<10} {ratio:6.3f} of {DERATE:.0%} of the LEF limit, {current:.4f} {unit} against {limit:.4f}, "
               f"{where} at ({at[0]:.3f}, {at[1]:.3f})")
     if unplaced:
