@@ -340,6 +340,9 @@ def check_net(name, path, shapes, cuts_between, kinds, limits, dbu):
 
     print(f"\n{name}: {rows} segments from {path}, {len(vias)} vias carry current")
     for label, item in (("worst wire", worst_wire), ("grid wire", worst_grid), ("worst via", worst_via)):
+        if item is None and label == "grid wire":
+            print(f"  {label:<10} none, every wire judged lies in a pin")
+            continue
         if item is None:
             fail(f"{name}: no {label.split()[1]} judged")
             continue
