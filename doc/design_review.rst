@@ -121,4 +121,11 @@ R36    M    A buffer beside a far scan head made it the  A far register gets a c
             latest register of clk (skew 0.616 ns), and  driver from the same net; constant nets are
             a gate of two tie cells drove 17 loads at    split into groups of eight behind buffers.
             3.4 ns of slew (r28).
+R37    M    The router narrows every trunk wire at each  The final stage widens each stub that leaves    clock-tree script, r34
+            pin, and 422 Metal2 stubs left the pins'     its cell wherever the rule's spacing, or the
+            cells (r31).                                 layer's for that width, is free around it.
+R38    M    The IR solver links each cell's supply pin   Each cell's own current is also judged at its   current-density
+            shapes to one node at 1 mOhm, so rail        narrowest Metal1 supply shape; the solver's     script, r34
+            current crossed a register's 0.23 um finger  figure stays open as a tool item.
+            at 1.058 of the derated limit (r30).
 =====  ===  ===========================================  ==============================================  =======================

@@ -712,7 +712,7 @@ cells placed after detailed routing broke the Metal1 spacing rule M1.b.
 The Liberty gives no capacitance for these cells, so it is taken from the
 kit's SPICE models at 1.2 V and 25 C (17.9 fF for ``sg13g2_decap_4`` and
 35.5 fF for ``sg13g2_decap_8``). The decap placed on the global-routing
-database of run r28, which runs r29 and r30 share, is given in the
+database of run r28, which runs r29 to r31 share and r33 repeats, is given in the
 following table.
 
 ======  ==============================  ======  ===========
@@ -739,7 +739,7 @@ to it, where the strap leaves the pad row. ``scripts/power_sources.tcl``
 writes these 12 points from the database into
 ``signoff/erlcorr.power.toml``.
 
-The drop and current density of run r30 are given in the following
+The drop and current density of run r33 are given in the following
 table. Sign-off's static analysis starts from the power of the
 workload's peak window at the typical corner (113.0 mW on the core
 rails) and feeds each rail at its 6 pad points. The drop is judged at
@@ -750,22 +750,25 @@ and compares it with 60% of the technology LEF's DC limit.
 =========  ============================  ==============================================  ==============================
 Rail       Worst drop                    Worst wire                                      Worst via
 =========  ============================  ==============================================  ==============================
-VDD        9.4 mV, 0.784%, at            Metal1 0.26 um, 0.127 mA, 0.812, tie cell of    Via4 x 6, 0.458 mA, 0.318, at
-           (884.8, 1621.9)               ``u_scan_head_5`` (521.5, 1145.2)               (2115.1, 1947.8)
+VDD        9.4 mV, 0.784%, at            Metal1 0.26 um, 0.127 mA, 0.811, pin of         Via4 x 6, 0.458 mA, 0.318, at
+           (886.1, 1621.6)               ``u_scan_head_5`` (521.5, 1145.2); grid:        (2115.1, 1947.8)
+                                         Metal5 1.60 um, 1.020 mA, 0.531
 VSS        9.6 mV, 0.799%, at            Metal1 0.23 um, 0.149 mA, 1.058, pin of         Via4 x 6, 0.308 mA, 0.214, at
-           (997.0, 1617.8)               ``u_long_acc.bank_rdata[5]`` (968.1, 604.6)     (1262.5, 432.0)
+           (997.0, 1617.8)               ``u_long_acc.bank_rdata[5]`` (968.1, 604.6);    (1262.5, 432.0)
+                                         grid: Metal1 0.44 um, 0.167 mA, 0.631
 =========  ============================  ==============================================  ==============================
 
-The worst VSS wire is over the aim; it is listed in ``signoff/pending``.
-The script's own lines for VSS read:
-
-.. code-block:: text
-
-   VSS: 113.0 mW at 0.00 V, fed at 6 points
-     worst drop 9.6 mV (0.799% of 1.20 V) at FILLER_324_1257 (996.96, 1617.84)
-     worst wire  1.058 of 60% of the LEF limit, 0.1491 mA against 0.1410, Metal1 0.23 um wide (pin of u_long_acc.bank_rdata[5]$_DFF_PN0_)
-     worst via   0.214 of 60% of the LEF limit, 0.0513 mA per cut against 0.2400, Via4 x 6 cuts
-   FAIL VSS: wires and vias above 60% of the limit at 1.25 times the current: 1
+The solver joins every shape of a cell's supply pin to one terminal node
+through links of 1 mOhm, so in its results rail current crosses a cell
+through the fingers of its supply pin, which are dead ends in the layout.
+Both worst wires are such fingers: the VSS finger of
+``u_long_acc.bank_rdata[5]`` carries 0.119 mA in the solver's results,
+while the register draws 5.3 uA. That figure is listed in
+``signoff/pending`` as a tool item. The script therefore also judges
+every cell's own current, from sign-off's power per instance, against the
+narrowest Metal1 shape of its supply pins. The worst is 0.576, a
+``sg13g2_buf_16`` of the clk tree (0.090 mA through a 0.26 um shape).
+Every grid wire, via and cell is within the aim of 0.9.
 
 10 Flow
 =======
@@ -801,6 +804,8 @@ Database               Script                      Work
                                                    sinks, constant nets split, last repair,
                                                    incremental routing of the changed nets and of
                                                    every clock trunk, scan-mode hold report
+``9_2_trunk_width``    ``flow/trunk_width.py``     trunk stubs outside their pins' cells widened
+                                                   to the rule where the spacing is free
 ``final.odb``          ``flow/final.tcl``          final database, DEF and netlist
 ``final.gds``          ``flow/finish_gds.py``      stream, seal ring and fill
 =====================  ==========================  ==================================================
@@ -825,27 +830,30 @@ setup in run r28.
 11 Results
 ==========
 
-The figures below come from run r30 (``runs/r28.rst``), whose stages up
-to detailed routing are those of run r28, built from a clean checkout.
-The main figures are given in the following table. Every miss is listed
-in ``signoff/pending`` and in the run record.
+The figures below come from run r33 (``runs/r33.rst``), built from a
+clean checkout with an empty build folder. The main figures are given in
+the following table. Every miss is listed in ``signoff/pending`` and in
+the run record.
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-standard cells after routing       54,158 placed, fill left out
-utilization, fill left out         0.688
+sign-off verdict                   SIGNOFF PASS, 30 checks
+standard cells after routing       54,197 placed, fill left out
+utilization, fill left out         0.689
 setup WNS, func, slow corner       +0.151 ns
-hold, func, every corner           met, +0.090 ns at fast
-hold, scan, fast corner            met, +0.042 ns
-slew, bank SRAM inputs             7 pins over at slow, up to 0.671 ns
-clk skew and insertion delay       0.611 ns and 2.973 ns
+hold, func, every corner           met, +0.091 ns at fast
+hold, scan, fast corner            met, +0.041 ns
+slew, capacitance, fanout          met at every corner
+clk skew and insertion delay       0.593 ns and 2.956 ns
+narrow trunk stubs outside cells   103 (1,677 inside the pins' cells)
 static drop, VDD and VSS           0.784% and 0.799%
-current density, worst wire, via   1.058 and 0.318 of 60% of the LEF limit
+current density, grid wire, via    0.631 and 0.318 of 60% of the LEF limit
+current density, cells' own        0.576 of it (solver's pin finger 1.058)
 DRC, LVS, routing opens            0, clean, 0
 antenna                            0 nets over
 =================================  ==========================================
 
 .. figure:: routed.png
 
-   Routed chip of run r30, without the top-metal straps.
+   Routed chip of run r33, without the top-metal straps.

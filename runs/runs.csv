@@ -31,3 +31,5 @@ r28,3394fd8 (782411e from the ECO),whole sign-off (FAIL: setup -0.253 ns after t
 r29,7f92b55 (r28's stages to detailed route),ECO stage (stopped before sign-off),+0.151 (ECO extraction),0,+0.039 (scan) +0.093 (func),,,
 r30,d21ff63 (r28's stages to detailed route),whole sign-off (FAIL on r27's pending rows; open: electrical 7 slew pins),+0.151,0,+0.042 (scan) +0.090 (func),0,0,1176444
 r31,a384baa (r28's stages to detailed route),whole sign-off (FAIL only on r30's electrical pending row; all 29 other checks pass),+0.151,0,+0.041 (scan) +0.092 (func),0,0,1176865
+r32,72af4d2,scan hold stage (stopped to make room for r33),,,,,,
+r33,072788a (3edea74 from detailed routing),whole sign-off (PASS; project scripts fail: 103 trunk stubs; current density 1.058 at a cell-pin finger as a tool item),+0.151,0,+0.041 (scan) +0.091 (func),0,0,1176865
