@@ -19,7 +19,7 @@ sync and noise controls of the receivers and is configured over SPI.
 The die is 2,510 x 2,510 um in IHP SG13G2 and carries 64 pads, 44 for
 signals and 20 for supplies, each with a 70 x 70 um bond pad. The core
 runs at 1.2 V and the pad ring at 3.3 V. The figures in this document
-come from run r33, the newest whole run, unless another run is named.
+come from run r34, the newest whole run, unless another run is named.
 Release 1.0 was built by run r27. The register map, the
 sample format and the output frame are given in the interface
 specification.
@@ -37,7 +37,7 @@ the south edge from east to west. The bond pads stand on a pitch of
 114 um, and the centre of site 0 lies 394 um from the corner at which its
 edge starts. Every bond-pad centre lies 105 um inside the die edge. With
 the origin at the south-west corner of the die, the centre of site s is
-placed as given in the following table (run r33).
+placed as given in the following table (run r34).
 
 ======  ====================  ====================
 Edge    x (um)                y (um)
@@ -119,7 +119,7 @@ gate-level simulation of the reference workload, four frames of the
 calibration sequence with all receivers active. The peak window is the
 3 us of that workload in which correlated noise is high, the solver runs
 and a drain of the accumulator is in progress. The results are
-given in the following table (run r33).
+given in the following table (run r34).
 
 ==================  ============  ============  ==========================
 Rail                Peak window   Workload      Current at the peak
@@ -144,7 +144,7 @@ peak.
 No order between VDD and IOVDD has been verified. ``rst_n`` must be held
 low while the supplies ramp and until ``clk`` and ``rx_clk`` run, and then
 for the minimum length given below. A four-state simulation of the final
-netlist shows all 12 outputs known after the reset (run r33). The resets
+netlist shows all 12 outputs known after the reset (run r34). The resets
 and their timing at the pins are given in the following table.
 
 ===============  ==========  =========================================================
@@ -181,7 +181,7 @@ Pin           Direction  Frequency    Requirement
 ============  =========  ===========  ===========================================
 
 The delay from the ``clk`` pin to the registers is at most 2.956 ns at
-the slow corner (run r33). It is inside every output budget below, so a board
+the slow corner (run r34). It is inside every output budget below, so a board
 needs no clock alignment beyond these budgets.
 
 6 Port timing
@@ -271,7 +271,7 @@ status bit is set.
 directly, the scan chain ends replace the functional outputs and
 ``scan_en`` = 1 shifts the chains. Eight chains are stitched, six on
 ``clk``, one on ``rx_clk`` and one on ``spi_sclk``. The chains are given
-in the following table (run r33).
+in the following table (run r34).
 
 =====  ============  ===================  ============  ======
 Chain  Scan input    Scan output          Clock         Length
@@ -303,7 +303,7 @@ half a shift cycle after it changes: the six ``clk`` chains at
 ``u_scan_head_0`` to ``u_scan_head_5``, and the ``rx_clk`` and
 ``spi_sclk`` chains at their first capture registers, which already use
 the falling edge. A flush through all eight chains on the final netlist
-returned every bit (run r33).
+returned every bit (run r34).
 
 8 Hand-off views
 ================
@@ -334,7 +334,7 @@ View                               Content
 9 Known limitations
 ===================
 
-The chip passes sign-off in run r33. The items below are open in the
+The chip passes sign-off in run r34. The items below are open in the
 project's own checks of that run, each with its figure.
 
 - On 103 Metal2 stubs the clock trunks' double-width rule narrows to the

@@ -712,8 +712,8 @@ cells placed after detailed routing broke the Metal1 spacing rule M1.b.
 The Liberty gives no capacitance for these cells, so it is taken from the
 kit's SPICE models at 1.2 V and 25 C (17.9 fF for ``sg13g2_decap_4`` and
 35.5 fF for ``sg13g2_decap_8``). The decap placed on the global-routing
-database of run r28, which runs r29 to r31 share and r33 repeats, is given in the
-following table.
+database of run r28, which runs r29 to r31 share and r33 and r34
+repeat, is given in the following table.
 
 ======  ==============================  ======  ===========
 Region  Extent (x by y, um)             Cells   Capacitance
@@ -739,7 +739,7 @@ to it, where the strap leaves the pad row. ``scripts/power_sources.tcl``
 writes these 12 points from the database into
 ``signoff/erlcorr.power.toml``.
 
-The drop and current density of run r33 are given in the following
+The drop and current density of run r34 are given in the following
 table. Sign-off's static analysis starts from the power of the
 workload's peak window at the typical corner (113.0 mW on the core
 rails) and feeds each rail at its 6 pad points. The drop is judged at
@@ -830,7 +830,7 @@ setup in run r28.
 11 Results
 ==========
 
-The figures below come from run r33 (``runs/r33.rst``), built from a
+The figures below come from run r34 (``runs/r34.rst``), built from a
 clean checkout with an empty build folder. The main figures are given in
 the following table. Every miss is listed in ``signoff/pending`` and in
 the run record.
@@ -856,4 +856,4 @@ antenna                            0 nets over
 
 .. figure:: routed.png
 
-   Routed chip of run r33, without the top-metal straps.
+   Routed chip of run r34, without the top-metal straps.

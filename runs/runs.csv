@@ -33,3 +33,4 @@ r30,d21ff63 (r28's stages to detailed route),whole sign-off (FAIL on r27's pendi
 r31,a384baa (r28's stages to detailed route),whole sign-off (FAIL only on r30's electrical pending row; all 29 other checks pass),+0.151,0,+0.041 (scan) +0.092 (func),0,0,1176865
 r32,72af4d2,scan hold stage (stopped to make room for r33),,,,,,
 r33,072788a (3edea74 from detailed routing),whole sign-off (PASS; project scripts fail: 103 trunk stubs; current density 1.058 at a cell-pin finger as a tool item),+0.151,0,+0.041 (scan) +0.091 (func),0,0,1176865
+r34,d594ddd,whole sign-off from an empty build folder (PASS; project scripts fail: 103 trunk stubs; current density 1.058 at a cell-pin finger as a tool item),+0.151,0,+0.041 (scan) +0.091 (func),0,0,1176865

@@ -10,7 +10,7 @@ source-synchronous port. It drives the receivers' Walsh sync and noise
 controls and is configured over SPI. The chip is one flat level in IHP
 SG13G2 at 133.3 MHz with 10 SRAMs and a 64-pad ring.
 
-![Routed chip, run r33](doc/routed.png)
+![Routed chip, run r34](doc/routed.png)
 
 The design specification (`doc/spec.rst`) holds the units, the solver
 arithmetic, the floorplan, clocking and power grid; the interface
@@ -21,26 +21,24 @@ in `runs/`.
 ## Status
 
 Release 1.0 is commit fc2be62, tagged `release-1.0`, built by run r27
-(`runs/r27.rst`). The newest whole run is r33 (`runs/r33.rst`). A clean
-clone of 072788a with an empty build folder ran `make signoff`; during
-detailed routing it was brought to 3edea74, which changes only the trunk
-widening step of the final stage, the current-density script and
-documents. No stage before the final stage reads those files, and r33's
-databases up to detailed routing are byte for byte those of r28. A
-`make signoff` of one commit from an empty build folder to the end has
-still not been run.
+(`runs/r27.rst`). The newest whole run is r34 (`runs/r34.rst`): a clean
+clone of d594ddd with an empty build folder ran `make signoff` to the end
+without a change. Its databases up to the final one are byte for byte
+those of r33 (`runs/r33.rst`), which had been brought from 072788a to
+3edea74 during detailed routing.
 
-Sign-off of r33 ended `SIGNOFF PASS erlcorr: 30 passed; not applicable:
+Sign-off of r34 ended `SIGNOFF PASS erlcorr: 30 passed; not applicable:
 lock, frozen, levels, faults`: setup and hold at every corner in both
 modes, electrical limits, clocks, IR drop, routing, antennas, DRC and LVS
 pass. The project's own scripts still fail on two items, each in
 `signoff/pending` with its figure and cause. The clock-tree script reads
-103 narrow trunk segments outside the pins' cells. The current-density
-script reads 1.058 of the derated limit at a 0.23 um finger of a
-register's supply pin, where the IR solver's terminal node carries rail
-current; this stands as a tool item, and every grid wire, via and cell's
-own current is within the aim. The table below gives r33's figures;
-`make views` and the picture are from r33.
+103 narrow trunk segments outside the pins' cells, a class that three
+attempts have missed. The current-density script reads 1.058 of the
+derated limit at a 0.23 um finger of a register's supply pin, where the
+IR solver's terminal node carries rail current; this stands as a tool
+item, and every grid wire, via and cell's own current is within the aim.
+The table below gives r34's figures; `make views` and the picture are
+from r34.
 
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
 from a report, a review or a failing test. Three were made. At a9b5f40,
@@ -69,37 +67,37 @@ figure names its run.
 
 | Target                                        | Limit              | Measured                                | Run, commit                      |
 |-----------------------------------------------|--------------------|-----------------------------------------|----------------------------------|
-| Sign-off, whole run                           | SIGNOFF PASS       | SIGNOFF PASS, 30 checks                 | r33, 3edea74                     |
-| Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                          | r33, 3edea74                     |
-| Solver cycles, 16 iterations and correction   | 30,000             | 22,234                                  | test=workload, r33               |
-| Dropped samples in the workload               | 0                  | 0                                       | test=workload, r33               |
-| Mutants caught                                | 26 of 30, 14 of 20 | 29 of 30, 17 of 20                      | r33                              |
-| Line and branch coverage                      | 90%, 90%           | 99.8%, 98.6%                            | r33                              |
-| Gate-level runs, synthesized and final        | every run passes   | 24 of 24 items                          | r33                              |
-| Netlist against RTL, register by register     | every register     | proved                                  | rtl check, r33                   |
-| Logic cells after synthesis                   | about 30,000       | 37,311 (37,369 with ties)               | r33                              |
-| Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)             | r33                              |
-| Utilization, final, fill left out             | 56% at the start   | 68.9%                                   | r33                              |
-| Setup WNS, slow_1p08V_125C, func              | 0 ns               | +0.151 ns                               | r33                              |
-| Setup, typical and fast, func                 | 0 ns               | +1.203 ns, +1.638 ns                    | r33                              |
-| Hold, all corners, func                       | 0 ns               | +0.091 ns at fast                       | r33                              |
-| Scan mode setup and hold                      | 0 ns               | +0.571 ns setup, +0.041 ns hold         | r33                              |
-| Slew, capacitance, fanout, every corner       | Liberty limits     | met                                     | r33                              |
-| Clock-pin slew, typical                       | 150 ps             | met, 53 ps at the worst register pin    | r33                              |
-| Clock skew, clk, slow corner                  | 0.6 ns             | 0.593 ns                                | scripts/clock_tree.tcl, r33      |
-| Insertion delay, clk, from the pad            | 3.5 ns             | 2.956 ns                                | scripts/clock_tree.tcl, r33      |
-| Clock trunks at twice width and spacing       | every trunk wire   | **103** narrow segments outside pin cells | scripts/clock_tree.tcl, r33    |
-| Power in the workload's peak window, typical  | none               | 117.6 mW                                | r33                              |
-| Static drop at the workload's peak            | 1.6% per rail      | VDD 0.784%, VSS 0.799%                  | r33                              |
-| Supply current density at 1.25 times the peak | 60% of the LEF's   | **1.058** at a pin finger (tool item); grid 0.631, via 0.318, cells 0.576 | scripts/current_density.py, r33 |
-| DRC, kit main rules and density               | no marker          | 0                                       | r33                              |
-| LVS                                           | clean              | clean                                   | r33                              |
-| Routing: opens, shorts, rules                 | none               | 0 of each                               | r33                              |
-| Antenna                                       | ratio 200          | 0 nets over                             | r33                              |
-| Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                  | scripts/scan_flush.py, r33       |
-| Control outputs known after reset             | no X or Z          | 12 outputs known                        | scripts/reset_x.py, r33          |
-| Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r33 |
-| Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r33    |
+| Sign-off, whole run                           | SIGNOFF PASS       | SIGNOFF PASS, 30 checks                 | r34, d594ddd                     |
+| Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                          | r34, d594ddd                     |
+| Solver cycles, 16 iterations and correction   | 30,000             | 22,234                                  | test=workload, r34               |
+| Dropped samples in the workload               | 0                  | 0                                       | test=workload, r34               |
+| Mutants caught                                | 26 of 30, 14 of 20 | 29 of 30, 17 of 20                      | r34                              |
+| Line and branch coverage                      | 90%, 90%           | 99.8%, 98.6%                            | r34                              |
+| Gate-level runs, synthesized and final        | every run passes   | 24 of 24 items                          | r34                              |
+| Netlist against RTL, register by register     | every register     | proved                                  | rtl check, r34                   |
+| Logic cells after synthesis                   | about 30,000       | 37,311 (37,369 with ties)               | r34                              |
+| Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)             | r34                              |
+| Utilization, final, fill left out             | 56% at the start   | 68.9%                                   | r34                              |
+| Setup WNS, slow_1p08V_125C, func              | 0 ns               | +0.151 ns                               | r34                              |
+| Setup, typical and fast, func                 | 0 ns               | +1.203 ns, +1.638 ns                    | r34                              |
+| Hold, all corners, func                       | 0 ns               | +0.091 ns at fast                       | r34                              |
+| Scan mode setup and hold                      | 0 ns               | +0.571 ns setup, +0.041 ns hold         | r34                              |
+| Slew, capacitance, fanout, every corner       | Liberty limits     | met                                     | r34                              |
+| Clock-pin slew, typical                       | 150 ps             | met, 53 ps at the worst register pin    | r34                              |
+| Clock skew, clk, slow corner                  | 0.6 ns             | 0.593 ns                                | scripts/clock_tree.tcl, r34      |
+| Insertion delay, clk, from the pad            | 3.5 ns             | 2.956 ns                                | scripts/clock_tree.tcl, r34      |
+| Clock trunks at twice width and spacing       | every trunk wire   | **103** narrow segments outside pin cells | scripts/clock_tree.tcl, r34    |
+| Power in the workload's peak window, typical  | none               | 117.6 mW                                | r34                              |
+| Static drop at the workload's peak            | 1.6% per rail      | VDD 0.784%, VSS 0.799%                  | r34                              |
+| Supply current density at 1.25 times the peak | 60% of the LEF's   | **1.058** at a pin finger (tool item); grid 0.631, via 0.318, cells 0.576 | scripts/current_density.py, r34 |
+| DRC, kit main rules and density               | no marker          | 0                                       | r34                              |
+| LVS                                           | clean              | clean                                   | r34                              |
+| Routing: opens, shorts, rules                 | none               | 0 of each                               | r34                              |
+| Antenna                                       | ratio 200          | 0 nets over                             | r34                              |
+| Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                  | scripts/scan_flush.py, r34       |
+| Control outputs known after reset             | no X or Z          | 12 outputs known                        | scripts/reset_x.py, r34          |
+| Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r34 |
+| Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r34    |
 | CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 17 min 46 s at 3 threads      | .ci/run, 3edea74                 |
 
 ## Test command
@@ -146,8 +144,8 @@ and is never committed; every stage is rebuilt from the committed files.
 
 ## Open items
 
-Run r33 passes sign-off. The misses of the project's own scripts, each
-with its figure and cause in `signoff/pending` and `runs/r33.rst`:
+Run r34 passes sign-off. The misses of the project's own scripts, each
+with its figure and cause in `signoff/pending` and `runs/r33.rst` and `runs/r34.rst`:
 
 - The router narrows the trunk rule at every pin, and 103 Metal2 stubs
   stay narrow outside the pins' cells after the final stage has widened
@@ -162,13 +160,9 @@ with its figure and cause in `signoff/pending` and `runs/r33.rst`:
   This is a tool item; the cells' own currents (worst 0.576), the grid's
   wires (0.631) and vias (0.318) stand in and meet the aim of 0.9.
 - clk skew meets its limit by 7 ps (0.593 ns), against the aim of 0.5 ns.
-- r33 was brought from 072788a to 3edea74 during detailed routing; no
-  stage before the final stage reads the changed files, and its
-  databases up to detailed routing are those of r28. A `make signoff` of
-  one commit from an empty build folder to the end has not been run.
 - The lock check reports N/A in a checkout that has no sibling folder
   with the locked limits.
-- Four mutants survive in r33 (29 of 30 and 17 of 20 caught). The
+- Four mutants survive in r34 (29 of 30 and 17 of 20 caught). The
   divider's count after a clear (15) is reloaded by every division start
   before its quotient is used. A one-cycle soft-reset pulse (94) clears
   every state in its first cycle, and the pulse length of 135 ns
@@ -183,7 +177,8 @@ with its figure and cause in `signoff/pending` and `runs/r33.rst`:
   107 of r27 (the soft reset's clear of the frame's BLANK_DUMPS copy held
   off) is not among the survivors since r30. The floor compare's bit 5 (25 in earlier draws) is equivalent, since a 16-bit x
   is at most 63 exactly when bit 15 is set or bits 14 to 6 are clear.
-- Earlier runs: r28 to r31 (`runs/r28.rst`) closed setup, scan hold and
+- Earlier runs: r33 (`runs/r33.rst`) added the trunk widening and
+  traced the current-density figure; r28 to r31 (`runs/r28.rst`) closed setup, scan hold and
   the electrical limits; r27 (`runs/r27.rst`) built release 1.0; r24
   (`runs/r24.rst`) was the last whole sign-off with clean routing before
   r27; r25 tried timing-driven placement
