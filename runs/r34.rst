@@ -97,6 +97,10 @@ static drop VDD, VSS                           0.784%, 0.799%         0.784%, 0.
 DRC, LVS, router violations                    0, clean, 0            0, clean, 0
 =============================================  =====================  =====================
 
+``.ci/run`` from a clean clone of d1fe870, which adds this record and
+the documents' figures to d594ddd, with an empty HOME, passed in 703 s
+on 8 threads.
+
 4 Not checked
 -------------
 

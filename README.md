@@ -98,7 +98,7 @@ figure names its run.
 | Control outputs known after reset             | no X or Z          | 12 outputs known                        | scripts/reset_x.py, r34          |
 | Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r34 |
 | Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r34    |
-| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 17 min 46 s at 3 threads      | .ci/run, 3edea74                 |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 11 min 43 s at 8 threads      | .ci/run, d1fe870                 |
 
 ## Test command
 
