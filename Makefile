@@ -219,8 +219,8 @@ views: $(STAGES)/final.odb $(STAGES)/final.gds bonding-list power-report
 	cp $(REPORTS)/power.rpt $(VIEWS_OUT)/reports/
 	cp $(FULL_RUN)/ir/VDD.log $(FULL_RUN)/ir/VSS.log $(FULL_RUN)/ir/*.voltage.csv $(FULL_RUN)/ir/*.current.csv \
 	  $(VIEWS_OUT)/reports/
-	-DB=$(STAGES)/final.odb CURRENTS=$(FULL_RUN)/ir openroad -python -exit -no_init scripts/current_density.py \
-	  > $(VIEWS_OUT)/reports/current_density.rpt 2>&1
+	-$(MAKE) current-density
+	cp $(REPORTS)/current_density.rpt $(VIEWS_OUT)/reports/
 	tail -1 $(VIEWS_OUT)/reports/current_density.rpt | grep '^\(PASS\|FAIL\) current_density:'
 	cd $(VIEWS_OUT) && ls -1 erlcorr.gds erlcorr.lef erlcorr_{slow,typ,fast}.lib erlcorr.v erlcorr_physical.v \
 	  erlcorr_{slow,typ,fast}.spef erlcorr_func.sdc erlcorr_scan.sdc bonding_list.csv reports/power.rpt \
@@ -245,7 +245,7 @@ FINAL_DB  := $(STAGES)/final.odb
 NETLIST   ?= $(STAGES)/final.v
 FULL_RUN  := $(SCRATCH)/erlcorr
 CHECKS    := check-final clock-tree current-density bonding-list power-sources scan-flush reset-x
-BAD_CHECKS := check-floorplan-bad clock-tree-bad clock-tree-narrow-bad current-density-bad bonding-list-bad scan-flush-bad reset-x-bad
+BAD_CHECKS := check-floorplan-bad clock-tree-bad clock-tree-narrow-bad current-density-cases bonding-list-bad scan-flush-bad reset-x-bad
 
 .PHONY: checks $(CHECKS) $(BAD_CHECKS)
 
@@ -273,17 +273,55 @@ clock-tree-narrow-bad: $(FINAL_DB)
 	! grep -q '^FAIL trunk nets without a rule' $(REPORTS)/clock_tree_narrow_bad.log
 	tail -1 $(REPORTS)/clock_tree_narrow_bad.log | grep -q '^FAIL clock_tree: '
 
-current-density: $(FINAL_DB)
-	DB=$(FINAL_DB) CURRENTS=$(FULL_RUN)/ir INSTANCES=$(FULL_RUN)/power/instances.tsv \
-	  openroad -python -exit -no_init scripts/current_density.py
+# The IR solver's network of each rail at the workload's peak, from
+# sign-off's power per instance, then every wire and via against the LEF
+PYTHON3 ?= /usr/bin/python3
+NETWORK := $(REPORTS)/pg_network
 
-current-density-bad: $(FINAL_DB)
-	@mkdir -p $(REPORTS)
-	! DB=$(FINAL_DB) CURRENTS=tests/cases/current_density_bad INSTANCES=tests/cases/current_density_bad/instances.tsv \
-	  openroad -python -exit -no_init scripts/current_density.py > $(REPORTS)/current_density_bad.log 2>&1
-	grep -q '^FAIL VDD: wires and vias above 60% of the limit at 1.25 times the current: [0-9]*, worst Via4' $(REPORTS)/current_density_bad.log
-	grep -q '^FAIL cell supply pins above 60% of the limit at 1.25 times the current: 2, worst VDD of u_long_acc.bank_rdata' $(REPORTS)/current_density_bad.log
-	tail -1 $(REPORTS)/current_density_bad.log | grep -q '^FAIL current_density: 2 failures'
+current-density: $(FINAL_DB)
+	@mkdir -p $(NETWORK)
+	for net in VDD VSS; do \
+	  DB=$(FINAL_DB) NET=$$net OUT=$(NETWORK)/$$net INSTANCES=$(FULL_RUN)/power/instances.tsv \
+	    FEEDS=signoff/erlcorr.power.toml $(OPENROAD) scripts/pg_network.tcl > $(NETWORK)/$$net.log 2>&1; \
+	  grep -q '^wrote ' $(NETWORK)/$$net.log || { tail -20 $(NETWORK)/$$net.log; exit 1; }; \
+	done
+	$(PYTHON3) scripts/current_density.py --network $(NETWORK) --signoff $(FULL_RUN)/ir VDD VSS \
+	  > $(REPORTS)/current_density.rpt 2>&1; status=$$?; sed -n '/^VDD:/,$$p' $(REPORTS)/current_density.rpt; exit $$status
+
+# Hand case: a rail under three cells, fed at one end. The first segment
+# carries two and a half cells' current, which the reading through the
+# solver's terminals misses. Twice the current, a cut feed, a missing feed,
+# an unknown cell and an unjoined sink must fail.
+CURRENT_CASE := tests/cases/current_density_rail
+CURRENT_OUT  := $(REPORTS)/current_density_cases
+
+current-density-cases:
+	@rm -rf $(CURRENT_OUT)
+	@for variant in over island unfed unknown unjoined; do \
+	  mkdir -p $(CURRENT_OUT)/$$variant; cp $(CURRENT_CASE)/VSS.shapes.tsv $(CURRENT_OUT)/$$variant/; \
+	done
+	$(PYTHON3) scripts/current_density.py --network $(CURRENT_CASE) VSS > $(CURRENT_OUT)/rail.log 2>&1
+	grep -q '^  worst Metal1 rail   0.592 of 60% of the LEF limit, 0.1562 mA against 0.2640, Metal1 rail 0.44 um wide, x 0.000 to 2.000 ' $(CURRENT_OUT)/rail.log
+	grep -q '^  worst pin finger    0.453 of 60% of the LEF limit, 0.0625 mA against 0.1380, Metal1 0.23 um wide, pin of cell_d ' $(CURRENT_OUT)/rail.log
+	grep -q '^  worst via           0.391 of 60% of the LEF limit, 0.0937 mA per cut against 0.2400, Via1 x 2 cuts' $(CURRENT_OUT)/rail.log
+	$(PYTHON3) scripts/current_density.py --network $(CURRENT_CASE) --through-terminals VSS > $(CURRENT_OUT)/terminals.log 2>&1
+	grep -q '^  worst Metal1 rail   0.00[0-9] of 60% of the LEF limit, 0.000[0-9] mA' $(CURRENT_OUT)/terminals.log
+	sed 's/DC 5.000e-05/DC 1.000e-04/' $(CURRENT_CASE)/VSS.sp > $(CURRENT_OUT)/over/VSS.sp
+	! $(PYTHON3) scripts/current_density.py --network $(CURRENT_OUT)/over VSS > $(CURRENT_OUT)/over.log 2>&1
+	grep -q '^FAIL VSS: wires and vias above 60% of the limit at 1.25 times the current: 1, worst Metal1 rail 0.44 um wide, x 0.000 to 2.000 at (1.000, 10.000) 1.184' $(CURRENT_OUT)/over.log
+	sed '/^R6 /d' $(CURRENT_CASE)/VSS.sp > $(CURRENT_OUT)/island/VSS.sp
+	! $(PYTHON3) scripts/current_density.py --network $(CURRENT_OUT)/island VSS > $(CURRENT_OUT)/island.log 2>&1
+	grep -q '^FAIL VSS: 5 nodes draw current with no path to a feed' $(CURRENT_OUT)/island.log
+	sed '/^V0 /d' $(CURRENT_CASE)/VSS.sp > $(CURRENT_OUT)/unfed/VSS.sp
+	! $(PYTHON3) scripts/current_density.py --network $(CURRENT_OUT)/unfed VSS > $(CURRENT_OUT)/unfed.log 2>&1
+	grep -q 'holds no voltage source' $(CURRENT_OUT)/unfed.log
+	sed 's/Sink for cell_c/Sink for cell_x/' $(CURRENT_CASE)/VSS.sp > $(CURRENT_OUT)/unknown/VSS.sp
+	! $(PYTHON3) scripts/current_density.py --network $(CURRENT_OUT)/unknown VSS > $(CURRENT_OUT)/unknown.log 2>&1
+	grep -q '^FAIL VSS: terminal ITermNode_Metal1_3000_10000 of cell_x matches no cell in the shapes' $(CURRENT_OUT)/unknown.log
+	sed '/^R1[01] /d' $(CURRENT_CASE)/VSS.sp > $(CURRENT_OUT)/unjoined/VSS.sp
+	! $(PYTHON3) scripts/current_density.py --network $(CURRENT_OUT)/unjoined VSS > $(CURRENT_OUT)/unjoined.log 2>&1
+	grep -q '^FAIL VSS: sink at ITermNode_Metal1_3000_10000 (cell_c) is joined to no node' $(CURRENT_OUT)/unjoined.log
+	@echo "current-density cases: the hand figure is found, the terminal reading misses it, and five bad inputs fail"
 
 bonding-list: $(FINAL_DB)
 	@mkdir -p $(REPORTS)
@@ -367,6 +405,7 @@ ci-flow:
 # placement
 ci:
 	$(MAKE) bench
+	$(MAKE) current-density-cases
 	$(MAKE) ci-flow
 
 bench:

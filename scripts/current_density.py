@@ -1,24 +1,28 @@
+#!/usr/bin/env python3
 # ============================================================================
 # current_density.py -- supply wire and via currents against the LEF limits
 # ============================================================================
 
-import csv
+import argparse
+import math
 import os
 import re
 import sys
 from collections import defaultdict
 
-import odb
-import openroad
+import numpy
+import scipy.sparse
+import scipy.sparse.csgraph
+import scipy.sparse.linalg
 
 # Currents at 1.25 times the workload, held to 60% of the LEF limit for
 # the mission's life
 SCALE = 1.25
 DERATE = 0.60
+AIM = 0.90
 CORE_SUPPLY = 1.20
 BUCKET_UM = 50.0
-HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
-          "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+RESIDUAL = 1e-9
 
 errors = 0
 
@@ -31,6 +35,7 @@ def fail(message):
 
 def stop(message):
     print(f"FAIL {message}")
+    print("FAIL current_density: the analysis did not run to the end")
     sys.exit(1)
 
 
@@ -102,29 +107,43 @@ def parse_layer(layer, tokens):
 
 
 # ----------------------------------------------------------------------------
-# Supply shapes from the database
+# Shapes of the net
 # ----------------------------------------------------------------------------
 
 class Shapes:
-    def __init__(self, block, net, dbu):
-        self.size = round(BUCKET_UM * dbu)
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            stop(f"{path} does not exist")
         self.wires = defaultdict(list)
         self.vias = defaultdict(list)
         self.via_list = []
-        for swire in net.getSWires():
-            for box in swire.getWires():
-                if box.isVia():
-                    self.add_via(box)
-                else:
-                    self.add_wire(box.getTechLayer().getName(),
-                                  (box.xMin(), box.yMin(), box.xMax(), box.yMax()), "grid")
-        # The solver also places nodes in the pins of cells, SRAMs, pads and
-        # bond pads, so their shapes give the width there
-        for iterm in net.getITerms():
-            owner = "pin of " + iterm.getInst().getName().replace("\\", "")
-            for layer, rect in iterm.getGeometries():
-                if layer.getType() == "ROUTING":
-                    self.add_wire(layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()), owner)
+        self.cells = {}
+        self.dbu = None
+        with open(path) as stream:
+            for line, text in enumerate(stream, start=1):
+                fields = text.rstrip("\n").split("\t")
+                try:
+                    if fields[0] == "dbu" and len(fields) == 2:
+                        self.dbu = int(fields[1])
+                        self.size = round(BUCKET_UM * self.dbu)
+                        continue
+                    if self.dbu is None:
+                        raise ValueError("no dbu line first")
+                    box = tuple(int(word) for word in fields[2:6])
+                    if fields[0] == "wire" and len(fields) == 6:
+                        self.add_wire(fields[1], box, "grid")
+                    elif fields[0] == "pin" and len(fields) == 7:
+                        self.add_wire(fields[1], box, fields[6])
+                    elif fields[0] == "via" and len(fields) == 8:
+                        self.add_via(fields[1], box, int(fields[6]), int(fields[7]))
+                    elif fields[0] == "cell" and len(fields) == 8:
+                        self.cells[fields[6]] = (box, fields[7])
+                    else:
+                        raise ValueError("unknown line")
+                except (ValueError, IndexError) as error:
+                    stop(f"{path} line {line} not understood ({error}): {text.strip()}")
+        if self.dbu is None:
+            stop(f"{path} is empty")
 
     def buckets(self, box):
         for x in range(box[0] // self.size, box[2] // self.size + 1):
@@ -135,46 +154,40 @@ class Shapes:
         for key in self.buckets(box):
             self.wires[(layer,) + key].append((box, owner))
 
-    def add_via(self, box):
-        via = box.getBlockVia() or box.getTechVia()
-        origin_x, origin_y = box.getViaXY()
-        cuts = [shape for shape in via.getBoxes() if shape.getTechLayer().getType() == "CUT"]
-        if not cuts:
-            stop(f"via {via.getName()} has no cut")
-        layer = cuts[0].getTechLayer().getName()
-        area = (cuts[0].xMax() - cuts[0].xMin()) * (cuts[0].yMax() - cuts[0].yMin())
-        entry = {"layer": layer, "cuts": len(cuts), "area": area, "current": 0.0, "rows": 0,
-                 "at": (origin_x, origin_y), "box": (box.xMin(), box.yMin(), box.xMax(), box.yMax())}
+    def add_via(self, layer, box, cuts, area):
+        entry = {"layer": layer, "cuts": cuts, "area": area, "current": 0.0, "rows": 0, "box": box}
         self.via_list.append(entry)
-        for key in self.buckets(entry["box"]):
+        for key in self.buckets(box):
             self.vias[(layer,) + key].append(entry)
 
     def holding(self, layer, point):
         return [(box, owner) for box, owner in self.wires.get((layer, point[0] // self.size, point[1] // self.size), ())
                 if box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]]
 
-    # Width across the run of the widest shape holding the whole segment.
-    # A segment that passes from one shape into another is judged at the
-    # narrower of the two.
+    # Width across the run of the widest shape holding the whole segment,
+    # and its owner, the grid before a pin. A segment that passes from one
+    # shape into another is judged at the narrower of the two.
     def width(self, layer, start, end):
         run_x, run_y = abs(end[0] - start[0]), abs(end[1] - start[1])
 
-        def across(box):
+        def across(item):
+            box, owner = item
             if run_x > run_y:
-                return box[3] - box[1]
-            if run_y > run_x:
-                return box[2] - box[0]
-            return min(box[2] - box[0], box[3] - box[1])
+                size = box[3] - box[1]
+            elif run_y > run_x:
+                size = box[2] - box[0]
+            else:
+                size = min(box[2] - box[0], box[3] - box[1])
+            return size, owner == "grid", owner
 
         at_start = self.holding(layer, start)
         at_end = self.holding(layer, end)
-        both = [(box, owner) for box, owner in at_start if (box, owner) in at_end]
+        both = [item for item in at_start if item in at_end]
         if both:
-            return max((across(box), owner) for box, owner in both)
+            return max(across(item) for item in both)
         if not at_start or not at_end:
             return None
-        return min(max((across(box), owner) for box, owner in at_start),
-                   max((across(box), owner) for box, owner in at_end))
+        return min(max(across(item) for item in at_start), max(across(item) for item in at_end))
 
     # The solver splits a via array into several resistors, whose nodes lie
     # in the array or beside it. Their currents are summed per array.
@@ -204,229 +217,384 @@ class Shapes:
         return found
 
 
-
 # ----------------------------------------------------------------------------
-# Feed points and static drop
+# The solver's network
 # ----------------------------------------------------------------------------
 
-def read_feeds(path):
-    if not os.path.isfile(path):
-        stop(f"{path} does not exist")
-    feeds = {}
-    text = open(path).read()
-    for name, body in re.findall(r"sources\.(\w+)\s*=\s*\[(.*?)\n\]", text, re.S):
-        feeds[name] = [(layer, float(x), float(y))
-                       for layer, x, y in re.findall(r'\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]', body)]
-    if not feeds:
-        stop(f"{path} lists no feed point")
-    return feeds
+NODE = re.compile(r"(ITerm|BPin)?Node_(\w+?)_(-?\d+)_(-?\d+)$")
 
 
-def report_drop(name, stem, feeds, ground):
-    log = stem + ".log"
-    voltages = stem + ".voltage.csv"
-    for path in (log, voltages):
+class Network:
+    def __init__(self, path):
         if not os.path.isfile(path):
-            fail(f"{name}: {path} does not exist")
-            return
-    figures = {}
-    for line in open(log):
-        match = re.match(r"\s*(Total power|Supply voltage)\s*:\s*([-+\d.eE]+)", line)
-        if match:
-            figures[match.group(1)] = float(match.group(2))
-    if len(figures) != 2:
-        fail(f"{name}: {log} gives no total power and supply voltage")
-        return
-    # A ground net's drop is given against the core supply
-    supply = figures["Supply voltage"] if not ground else CORE_SUPPLY
-    worst = None
-    with open(voltages, newline="") as stream:
-        reader = csv.reader(stream)
-        next(reader, None)
-        for line, row in enumerate(reader, start=2):
-            try:
-                volts = float(row[5])
-                point = (row[0], float(row[3]), float(row[4]))
-            except (ValueError, IndexError):
-                stop(f"{voltages} line {line} not understood: {','.join(row)}")
-            drop = volts if ground else supply - volts
-            if worst is None or drop > worst[0]:
-                worst = (drop, point)
-    if worst is None:
-        fail(f"{name}: {voltages} holds no node")
-        return
-    print(f"\n{name}: {figures['Total power'] * 1e3:.1f} mW at {figures['Supply voltage']:.2f} V, fed at {len(feeds)} points")
-    for layer, x, y in feeds:
-        print(f"  feed      {layer} at ({x:.2f}, {y:.2f})")
-    drop, (instance, x, y) = worst
-    print(f"  worst drop {drop * 1e3:.1f} mV ({drop / supply:.3%} of {supply:.2f} V) at "
-          f"{instance} ({x:.2f}, {y:.2f})")
+            stop(f"{path} does not exist")
+        self.index = {}
+        self.names = []
+        self.resistors = []
+        self.links = defaultdict(list)
+        self.sinks = defaultdict(list)
+        self.feeds = {}
+        owner = None
+        with open(path) as stream:
+            for line, text in enumerate(stream, start=1):
+                words = text.split()
+                if not words or words[0].startswith("."):
+                    continue
+                if words[0] == "*":
+                    match = re.match(r"\* Sink for (\S+)/(\S+)$", text.strip())
+                    owner = match.group(1).replace("\\", "") if match else None
+                    continue
+                try:
+                    kind = words[0][0]
+                    if kind == "R" and len(words) == 4 and words[3].startswith("R="):
+                        ohms = float(words[3][2:])
+                        if not ohms > 0:
+                            raise ValueError("resistance not positive")
+                        first, second = words[1], words[2]
+                        if first.startswith("ITermNode") and second.startswith("ITermNode"):
+                            raise ValueError("two terminals joined")
+                        if first.startswith("ITermNode"):
+                            self.links[first].append((self.node(second), ohms))
+                        elif second.startswith("ITermNode"):
+                            self.links[second].append((self.node(first), ohms))
+                        else:
+                            self.resistors.append((self.node(first), self.node(second), ohms))
+                    elif kind == "I" and len(words) == 5 and words[2] == "0" and words[3] == "DC":
+                        if owner is None:
+                            raise ValueError("sink without its instance")
+                        # Cells placed at one spot share a terminal name
+                        self.sinks[words[1]].append((owner, float(words[4])))
+                        owner = None
+                    elif kind == "V" and len(words) == 5 and words[2] == "0" and words[3] == "DC":
+                        self.feeds[self.node(words[1])] = float(words[4])
+                    else:
+                        raise ValueError("unknown element")
+                except ValueError as error:
+                    stop(f"{path} line {line} not understood ({error}): {text.strip()}")
+        if not self.resistors:
+            stop(f"{path} holds no resistor")
+        if not self.feeds:
+            stop(f"{path} holds no voltage source")
+
+    def node(self, name):
+        at = self.index.get(name)
+        if at is None:
+            if not NODE.match(name) or name.startswith("ITerm"):
+                raise ValueError(f"node name {name} not understood")
+            at = self.index[name] = len(self.names)
+            self.names.append(name)
+        return at
+
+    def place(self, at):
+        match = NODE.match(self.names[at])
+        return match.group(2), (int(match.group(3)), int(match.group(4)))
+
+
+# Each cell's current is drawn at the nodes its terminal is linked to, each
+# node taking the part of the cell's width nearest to it. Nodes at one x
+# share their part evenly.
+def spread(nodes, outline, network):
+    places = [network.place(at)[1][0] for at, _ in nodes]
+    columns = sorted(set(places))
+    low, high = outline[0], outline[2]
+    weights = {}
+    for index, x in enumerate(columns):
+        left = low if index == 0 else max(low, (columns[index - 1] + x) / 2)
+        right = high if index == len(columns) - 1 else min(high, (x + columns[index + 1]) / 2)
+        weights[x] = max(0.0, right - left)
+    total = sum(weights.values())
+    if total <= 0:
+        weights = {x: 1.0 for x in columns}
+        total = len(columns)
+    shares = defaultdict(float)
+    for (at, _), x in zip(nodes, places):
+        shares[at] += weights[x] / total / places.count(x)
+    return shares
+
+
+def solve(name, network, shapes, through_terminals):
+    count = len(network.names)
+    rows, cols, values = [], [], []
+    sink = numpy.zeros(count)
+    terminals = {}
+
+    for terminal, sinks in network.sinks.items():
+        if terminal not in network.links:
+            stop(f"{name}: sink at {terminal} ({sinks[0][0]}) is joined to no node")
+        for owner, _ in sinks:
+            if owner not in shapes.cells:
+                stop(f"{name}: terminal {terminal} of {owner} matches no cell in the shapes")
+
+    # Terminals: as the solver wrote them, or replaced by their currents.
+    # The solver writes no sink for a cell without power.
+    for terminal, nodes in network.links.items():
+        if through_terminals:
+            at = terminals[terminal] = count + len(terminals)
+            for node, ohms in nodes:
+                rows.append(node)
+                cols.append(at)
+                values.append(1.0 / ohms)
+            continue
+        for owner, amperes in network.sinks.get(terminal, ()):
+            for node, share in spread(nodes, shapes.cells[owner][0], network).items():
+                sink[node] += amperes * share
+    if through_terminals:
+        sink = numpy.concatenate([sink, numpy.zeros(len(terminals))])
+        for terminal, at in terminals.items():
+            sink[at] = sum(amperes for _, amperes in network.sinks.get(terminal, ()))
+        count += len(terminals)
+
+    for first, second, ohms in network.resistors:
+        rows.append(first)
+        cols.append(second)
+        values.append(1.0 / ohms)
+    edges = scipy.sparse.coo_matrix((values, (rows, cols)), shape=(count, count)).tocsr()
+    edges = edges + edges.T
+    conductance = scipy.sparse.diags(numpy.asarray(edges.sum(axis=1)).ravel()) - edges
+
+    # Parts of the net that no feed reaches may carry no current
+    parts, label = scipy.sparse.csgraph.connected_components(edges, directed=False)
+    fed = numpy.zeros(parts, dtype=bool)
+    for node in network.feeds:
+        fed[label[node]] = True
+    unfed = ~fed[label]
+    if numpy.any(sink[unfed] != 0):
+        stranded = numpy.flatnonzero(unfed & (sink != 0))
+        stop(f"{name}: {len(stranded)} nodes draw current with no path to a feed, "
+             f"e.g. {network.names[stranded[0]] if stranded[0] < len(network.names) else 'a terminal'}")
+
+    fixed = numpy.zeros(count, dtype=bool)
+    volts = numpy.zeros(count)
+    for node, value in network.feeds.items():
+        fixed[node] = True
+        volts[node] = value
+    free = numpy.flatnonzero(~fixed & ~unfed)
+    held = numpy.flatnonzero(fixed)
+    inner = conductance[free][:, free].tocsc()
+    right = -sink[free] - conductance[free][:, held] @ volts[held]
+    try:
+        solution = scipy.sparse.linalg.spsolve(inner, right, permc_spec="MMD_AT_PLUS_A")
+    except RuntimeError as error:
+        stop(f"{name}: the network cannot be solved ({error})")
+    if not numpy.all(numpy.isfinite(solution)):
+        stop(f"{name}: the network cannot be solved (no finite solution)")
+    residual = numpy.linalg.norm(inner @ solution - right) / max(numpy.linalg.norm(right), 1e-30)
+    if residual > RESIDUAL:
+        stop(f"{name}: the solution misses Kirchhoff's law by {residual:.1e} of the currents")
+    volts[free] = solution
+
+    # Currents out of the feeds must equal the currents drawn
+    drawn = sum(amperes for sinks in network.sinks.values() for _, amperes in sinks)
+    delivered = 0.0
+    for first, second, ohms in network.resistors:
+        if fixed[first] != fixed[second]:
+            delivered += (volts[first] - volts[second]) / ohms * (1 if fixed[first] else -1)
+    if through_terminals:
+        for terminal, nodes in network.links.items():
+            for node, ohms in nodes:
+                if fixed[node]:
+                    delivered += (volts[node] - volts[terminals[terminal]]) / ohms
+    if abs(abs(delivered) - drawn) > 1e-6 * max(drawn, 1e-12):
+        stop(f"{name}: the feeds deliver {abs(delivered) * 1e3:.6f} mA against {drawn * 1e3:.6f} mA drawn")
+    return volts[:len(network.names)], drawn, unfed[:len(network.names)]
+
+
+# ----------------------------------------------------------------------------
+# Metal1 rails
+# ----------------------------------------------------------------------------
+
+# The solver meshes a rail together with the supply pins of the cells on
+# it, and some of its resistors run diagonally through the pins' fingers.
+# A rail is therefore judged by the current crossing it at each x: the sum
+# of every Metal1 resistor of its band that spans that x. The band reaches
+# half a row, the height of the lowest core cell, to each side.
+class Rails:
+    def __init__(self, shapes):
+        self.boxes = []
+        for key, items in shapes.wires.items():
+            if key[0] != "Metal1":
+                continue
+            for box, owner in items:
+                if owner == "grid" and box[2] - box[0] > box[3] - box[1] and box not in self.boxes:
+                    self.boxes.append(box)
+        self.boxes.sort(key=lambda box: (box[1], box[0]))
+        heights = [box[3] - box[1] for box, kind in shapes.cells.values() if kind.startswith("CORE")]
+        self.reach = min(heights) // 2 if heights else 0
+        self.by_row = defaultdict(list)
+        for index, box in enumerate(self.boxes):
+            self.by_row[(box[1] + box[3]) // 2].append(index)
+        self.rows = sorted(self.by_row)
+        self.crossings = defaultdict(list)
+
+    # Rail whose band holds both ends
+    def find(self, start, end):
+        if not self.rows:
+            return None
+        for centre in self.nearest(start[1]):
+            if abs(start[1] - centre) > self.reach or abs(end[1] - centre) > self.reach:
+                continue
+            for index in self.by_row[centre]:
+                box = self.boxes[index]
+                if box[0] <= min(start[0], end[0]) and max(start[0], end[0]) <= box[2]:
+                    return index
+        return None
+
+    def nearest(self, y):
+        low, high = 0, len(self.rows)
+        while low < high:
+            middle = (low + high) // 2
+            if self.rows[middle] < y:
+                low = middle + 1
+            else:
+                high = middle
+        return [self.rows[at] for at in (low - 1, low) if 0 <= at < len(self.rows)]
+
+    def add(self, index, start, end, amperes):
+        if start[0] != end[0]:
+            self.crossings[index].append((start[0], end[0], amperes))
+
+    # Largest current across each rail, with the span it holds over
+    def worst(self):
+        for index, items in self.crossings.items():
+            points = sorted({x for first, second, _ in items for x in (first, second)})
+            where = {x: at for at, x in enumerate(points)}
+            steps = numpy.zeros(len(points))
+            for first, second, amperes in items:
+                # Current flowing towards larger x counts positive
+                signed = amperes if second > first else -amperes
+                steps[where[min(first, second)]] += signed
+                steps[where[max(first, second)]] -= signed
+            across = numpy.abs(numpy.cumsum(steps)[:-1])
+            if not len(across):
+                continue
+            at = int(numpy.argmax(across))
+            yield index, float(across[at]), points[at], points[at + 1]
 
 
 # ----------------------------------------------------------------------------
 # Currents of one net
 # ----------------------------------------------------------------------------
 
-def check_net(name, path, shapes, cuts_between, kinds, limits, dbu):
-    worst_wire = None
-    worst_grid = None
-    worst_via = None
+def judge(name, network, shapes, volts, limits, kinds, cuts_between, listed):
+    dbu = shapes.dbu
+    worst = {}
     over = []
+    aim = []
     unplaced = []
-    rows = 0
-    with open(path, newline="") as stream:
-        reader = csv.reader(stream)
-        header = next(reader, None)
-        if header is None or [word.strip() for word in header] != HEADER:
-            stop(f"{path}: header is {header}, not {','.join(HEADER)}")
-        for line, row in enumerate(reader, start=2):
-            try:
-                if len(row) != 7:
-                    raise ValueError(f"{len(row)} fields")
-                lower, upper = row[0].strip(), row[3].strip()
-                start = (round(float(row[1]) * dbu), round(float(row[2]) * dbu))
-                end = (round(float(row[4]) * dbu), round(float(row[5]) * dbu))
-                amperes = abs(float(row[6]))
-            except ValueError as error:
-                stop(f"{path} line {line} not understood ({error}): {','.join(row)}")
-            rows += 1
-            milliamps = amperes * 1e3 * SCALE
-            if lower == upper:
-                if lower not in limits or kinds.get(lower) != "ROUTING":
-                    stop(f"{path} line {line}: no current limit for routing layer {lower}")
-                found = shapes.width(lower, start, end)
-                if found is None:
-                    unplaced.append(line)
-                    continue
-                width_um = found[0] / dbu
-                limit = DERATE * lookup(limits[lower], width_um) * width_um
-                ratio = milliamps / limit
-                middle = ((start[0] + end[0]) / 2 / dbu, (start[1] + end[1]) / 2 / dbu)
-                item = (ratio, milliamps, limit, f"{lower} {width_um:.2f} um wide ({found[1]})", middle)
-                if worst_wire is None or ratio > worst_wire[0]:
-                    worst_wire = item
-                if found[1] == "grid" and (worst_grid is None or ratio > worst_grid[0]):
-                    worst_grid = item
-                if ratio > 1.0:
-                    over.append(item)
-            else:
-                cut = cuts_between.get((lower, upper)) or cuts_between.get((upper, lower))
-                if cut is None:
-                    stop(f"{path} line {line}: no cut layer between {lower} and {upper}")
-                found = shapes.via(cut, (start, end))
-                if len(found) != 1:
-                    unplaced.append(line)
-                    continue
-                found[0]["current"] += amperes
-                found[0]["rows"] += 1
-    if rows == 0:
-        stop(f"{path} holds no segment")
+    ranked = defaultdict(list)
+    rails = Rails(shapes)
+
+    def note(group, item):
+        if group not in worst or item[0] > worst[group][0]:
+            worst[group] = item
+        ranked[group].append(item)
+        if item[0] > 1.0:
+            over.append(item)
+        elif item[0] > AIM:
+            aim.append(item)
+
+    for first, second, ohms in network.resistors:
+        # Links inside the feed's own pin are the source, not a wire
+        if network.names[first].startswith("BPin") or network.names[second].startswith("BPin"):
+            continue
+        amperes = (volts[first] - volts[second]) / ohms
+        lower, start = network.place(first)
+        upper, end = network.place(second)
+        if lower == upper:
+            if lower not in limits or kinds.get(lower) != "ROUTING":
+                stop(f"{name}: no current limit for routing layer {lower}")
+            rail = rails.find(start, end) if lower == "Metal1" else None
+            if rail is not None:
+                rails.add(rail, start, end, amperes)
+                continue
+            found = shapes.width(lower, start, end)
+            if found is None:
+                unplaced.append(f"{network.names[first]} {network.names[second]}")
+                continue
+            size, in_grid, owner = found
+            width_um = size / dbu
+            milliamps = abs(amperes) * 1e3 * SCALE
+            limit = DERATE * lookup(limits[lower], width_um) * width_um
+            middle = ((start[0] + end[0]) / 2 / dbu, (start[1] + end[1]) / 2 / dbu)
+            where = f"{lower} {width_um:.2f} um wide" + ("" if in_grid else f", pin of {owner}")
+            note("wire", (milliamps / limit, milliamps, limit, where, middle))
+        else:
+            cut = cuts_between.get((lower, upper)) or cuts_between.get((upper, lower))
+            if cut is None:
+                stop(f"{name}: no cut layer between {lower} and {upper}")
+            found = shapes.via(cut, (start, end))
+            if len(found) != 1:
+                unplaced.append(f"{network.names[first]} {network.names[second]}")
+                continue
+            found[0]["current"] += abs(amperes)
+            found[0]["rows"] += 1
+
+    for index, amperes, low, high in rails.worst():
+        box = rails.boxes[index]
+        width_um = (box[3] - box[1]) / dbu
+        milliamps = amperes * 1e3 * SCALE
+        limit = DERATE * lookup(limits["Metal1"], width_um) * width_um
+        where = f"Metal1 rail {width_um:.2f} um wide, x {low / dbu:.3f} to {high / dbu:.3f}"
+        note("rail", (milliamps / limit, milliamps, limit, where, ((low + high) / 2 / dbu, (box[1] + box[3]) / 2 / dbu)))
 
     vias = [entry for entry in shapes.via_list if entry["rows"]]
     for entry in vias:
         cut = entry["layer"]
         if cut not in limits or kinds.get(cut) != "CUT":
-            stop(f"no current limit for cut layer {cut}")
+            stop(f"{name}: no current limit for cut layer {cut}")
         per_cut = entry["current"] * 1e3 * SCALE / entry["cuts"]
         limit = DERATE * lookup(limits[cut], entry["area"] / dbu / dbu)
-        ratio = per_cut / limit
-        at = (entry["at"][0] / dbu, entry["at"][1] / dbu)
-        item = (ratio, per_cut, limit,
-                f"{cut} x {entry['cuts']} cuts, {entry['current'] * 1e3 * SCALE:.4f} mA in all", at)
-        if worst_via is None or ratio > worst_via[0]:
-            worst_via = item
-        if ratio > 1.0:
-            over.append(item)
+        box = entry["box"]
+        at = ((box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu)
+        note("via", (per_cut / limit, per_cut, limit,
+                     f"{cut} x {entry['cuts']} cuts, {entry['current'] * 1e3 * SCALE:.4f} mA in all", at))
 
-    print(f"\n{name}: {rows} segments from {path}, {len(vias)} vias carry current")
-    for label, item in (("worst wire", worst_wire), ("grid wire", worst_grid), ("worst via", worst_via)):
-        if item is None and label == "grid wire":
-            print(f"  {label:<10} none, every wire judged lies in a pin")
+    # A pin finger is a dead end of its own cell, so it carries at most the
+    # cell's current, judged at the narrowest Metal1 shape of the pin
+    narrowest = {}
+    for key, items in shapes.wires.items():
+        if key[0] != "Metal1":
             continue
+        for box, owner in items:
+            size = min(box[2] - box[0], box[3] - box[1])
+            if owner != "grid" and (owner not in narrowest or size < narrowest[owner][0]):
+                narrowest[owner] = (size, box)
+    for owner, amperes in (sink for sinks in network.sinks.values() for sink in sinks):
+        if owner not in narrowest or not shapes.cells[owner][1].startswith("CORE"):
+            continue
+        size, box = narrowest[owner]
+        width_um = size / dbu
+        milliamps = abs(amperes) * 1e3 * SCALE
+        limit = DERATE * lookup(limits["Metal1"], width_um) * width_um
+        at = ((box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu)
+        note("finger", (milliamps / limit, milliamps, limit, f"Metal1 {width_um:.2f} um wide, pin of {owner}", at))
+
+    print(f"  {len(network.resistors)} segments, {len(rails.crossings)} Metal1 rails "
+          f"(band {rails.reach / dbu:.2f} um each side), {len(vias)} vias carry current")
+    for group, label in (("rail", "Metal1 rail"), ("wire", "other wire"), ("via", "via"), ("finger", "pin finger")):
+        item = worst.get(group)
         if item is None:
-            fail(f"{name}: no {label.split()[1]} judged")
+            fail(f"{name}: no {label} judged")
             continue
         ratio, current, limit, where, at = item
-        unit = "mA per cut" if label == "worst via" else "mA"
-        print(f"  {label:<10} {ratio:6.3f} of {DERATE:.0%} of the LEF limit, {current:.4f} {unit} against {limit:.4f}, "
-              f"{where} at ({at[0]:.3f}, {at[1]:.3f})")
+        unit = "mA per cut" if group == "via" else "mA"
+        print(f"  worst {label:<12} {ratio:6.3f} of {DERATE:.0%} of the LEF limit, {current:.4f} {unit} against "
+              f"{limit:.4f}, {where} at ({at[0]:.3f}, {at[1]:.3f})")
+    for group, label in (("rail", "Metal1 rails"), ("wire", "other wires"), ("via", "vias"), ("finger", "pin fingers")):
+        items = sorted(ranked[group], key=lambda item: -item[0])[:listed]
+        if listed and items:
+            print(f"  highest {label}:")
+            for ratio, current, limit, where, at in items:
+                print(f"    {ratio:6.3f}  {current:.4f}  {where} at ({at[0]:.3f}, {at[1]:.3f})")
     if unplaced:
-        fail(f"{name}: {len(unplaced)} segments lie on no wire, pin or via of the net, e.g. lines {unplaced[:3]}")
+        fail(f"{name}: {len(unplaced)} segments lie on no wire, pin or via of the net, e.g. {unplaced[:2]}")
+    if aim:
+        print(f"  {len(aim)} wires and vias above the aim of {AIM} and within the limit")
     if over:
         over.sort(key=lambda item: -item[0])
-        examples = "; ".join(f"{item[3]} at ({item[4][0]:.3f}, {item[4][1]:.3f}) {item[0]:.2f}" for item in over[:3])
+        examples = "; ".join(f"{item[3]} at ({item[4][0]:.3f}, {item[4][1]:.3f}) {item[0]:.3f}" for item in over[:3])
         fail(f"{name}: wires and vias above {DERATE:.0%} of the limit at {SCALE} times the current: {len(over)}, "
              f"worst {examples}")
-    return worst_wire, worst_via
-
-
-# ----------------------------------------------------------------------------
-# Cells' own currents through their supply pins
-# ----------------------------------------------------------------------------
-
-# The solver joins every shape of a cell's supply pin at one terminal node
-# through links of 1 mOhm, so in its results rail current crosses the cell
-# through the pin's dead-end fingers. Each cell's own current is therefore
-# also judged, against the narrowest Metal1 shape of its supply pin.
-def read_powers(path):
-    if not os.path.isfile(path):
-        stop(f"{path} does not exist")
-    powers = {}
-    with open(path, newline="") as stream:
-        reader = csv.reader(stream, delimiter="\t")
-        header = next(reader, None)
-        if header is None or "instance" not in header or "total_w" not in header:
-            stop(f"{path}: header is {header}, without instance and total_w")
-        name_at, total_at = header.index("instance"), header.index("total_w")
-        for line, row in enumerate(reader, start=2):
-            try:
-                powers[row[name_at]] = float(row[total_at])
-            except (ValueError, IndexError):
-                stop(f"{path} line {line} not understood: {' '.join(row)}")
-    if not powers:
-        stop(f"{path} lists no instance")
-    return powers
-
-
-def check_cell_pins(block, nets, powers, limits, dbu):
-    worst = None
-    over = []
-    cells = 0
-    supply = {net.getName() for net in nets}
-    for inst in block.getInsts():
-        name = inst.getName().replace("\\", "")
-        if name not in powers or inst.getMaster().isBlock() or inst.getMaster().isPad():
-            continue
-        milliamps = powers[name] / CORE_SUPPLY * 1e3 * SCALE
-        judged = False
-        for iterm in inst.getITerms():
-            if iterm.getNet() is None or iterm.getNet().getName() not in supply:
-                continue
-            widths = [min(rect.dx(), rect.dy()) for layer, rect in iterm.getGeometries()
-                      if layer.getName() == "Metal1"]
-            if not widths:
-                continue
-            judged = True
-            width_um = min(widths) / dbu
-            limit = DERATE * lookup(limits["Metal1"], width_um) * width_um
-            item = (milliamps / limit, milliamps, limit,
-                    f"{iterm.getNet().getName()} of {name} ({inst.getMaster().getName()}), "
-                    f"narrowest Metal1 shape {width_um:.2f} um")
-            if worst is None or item[0] > worst[0]:
-                worst = item
-            if item[0] > 1.0:
-                over.append(item)
-        cells += judged
-    if not cells:
-        fail("cell pins: no cell with a power figure and a Metal1 supply pin")
-        return None
-    ratio, current, limit, where = worst
-    print(f"\ncell supply pins: {cells} cells, each cell's own current through its narrowest Metal1 supply shape")
-    print(f"  worst pin  {ratio:6.3f} of {DERATE:.0%} of the LEF limit, {current:.4f} mA against {limit:.4f}, {where}")
-    if over:
-        over.sort(key=lambda item: -item[0])
-        fail(f"cell supply pins above {DERATE:.0%} of the limit at {SCALE} times the current: {len(over)}, "
-             f"worst {over[0][3]} {over[0][0]:.2f}")
     return worst
 
 
@@ -434,74 +602,75 @@ def check_cell_pins(block, nets, powers, limits, dbu):
 # Main
 # ----------------------------------------------------------------------------
 
-def main():
-    for variable in ("DB", "CURRENTS"):
-        if not os.environ.get(variable):
-            stop(f"set {variable}")
-    database = os.environ["DB"]
-    folder = os.environ["CURRENTS"]
-    lef = os.environ.get("TECH_LEF") or os.path.join(os.environ.get("FLOW_HOME", ""),
-                                                     "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
-    for path in (database, lef):
-        if not os.path.isfile(path):
-            stop(f"{path} does not exist")
-    if not os.path.isdir(folder):
-        stop(f"{folder} is not a folder")
+def signoff_drop(path):
+    if not path or not os.path.isfile(path):
+        return None
+    for line in open(path):
+        match = re.match(r"\s*Worstcase IR drop\s*:\s*([-+\d.eE]+)", line)
+        if match:
+            return float(match.group(1))
+    return None
 
-    kinds, limits = read_limits(lef)
-    print(f"limits from {lef}, {DERATE:.0%} of DCCURRENTDENSITY AVERAGE, currents times {SCALE}")
+
+def main():
+    parser = argparse.ArgumentParser(description="supply current density against the LEF limits")
+    parser.add_argument("--network", required=True, help="folder of NET.sp and NET.shapes.tsv")
+    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""),
+                                                      "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--signoff", help="sign-off's IR folder, for its drop beside this model's")
+    parser.add_argument("--through-terminals", action="store_true",
+                        help="keep the solver's terminal links, as its own analysis does")
+    parser.add_argument("--list", type=int, default=5, help="rail segments and vias listed after the worst")
+    parser.add_argument("nets", nargs="+")
+    options = parser.parse_args()
+
+    if not os.path.isfile(options.lef):
+        stop(f"{options.lef} does not exist")
+    kinds, limits = read_limits(options.lef)
+    cuts_between = {}
+    order = [layer for layer in kinds if kinds[layer] in ("ROUTING", "CUT")]
+    for index, layer in enumerate(order[1:-1], start=1):
+        if kinds[layer] == "CUT" and kinds[order[index - 1]] == "ROUTING" and kinds[order[index + 1]] == "ROUTING":
+            cuts_between[(order[index - 1], order[index + 1])] = layer
+
+    model = "terminal links as written" if options.through_terminals else "each cell drawn at its own pin"
+    print(f"limits from {options.lef}, {DERATE:.0%} of DCCURRENTDENSITY AVERAGE, currents times {SCALE}")
+    print(f"network: the IR solver's, with {model}")
     print(f"  {'layer':<10} {'type':<8} {'limit':>8}")
     for layer, table in limits.items():
         unit = "mA/um" if kinds[layer] == "ROUTING" else "mA per cut"
         text = " ".join(f"{entry:g}" for _, entry in table)
         print(f"  {layer:<10} {kinds[layer]:<8} {text:>8} {unit}")
 
-    db = openroad.get_db()
-    odb.read_db(db, database)
-    block = db.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
-    cuts_between = {}
-    for layer in db.getTech().getLayers():
-        if layer.getType() == "CUT" and layer.getLowerLayer() and layer.getUpperLayer():
-            cuts_between[(layer.getLowerLayer().getName(), layer.getUpperLayer().getName())] = layer.getName()
-
-    nets = [net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND") and net.getSWires()]
-    if not nets:
-        stop(f"{database} has no supply grid")
-    names = {re.sub(r"[^\w.!-]", "_", net.getName()) for net in nets}
-    for file_name in sorted(os.listdir(folder)):
-        if file_name.endswith(".current.csv") and file_name[:-len(".current.csv")] not in names:
-            fail(f"{file_name} names no supply net with a grid")
-
-    feeds = read_feeds(os.environ.get("FEEDS") or "signoff/erlcorr.power.toml")
-    print(f"IR drop at 1.0 times the peak window's power against 1.6% (2% at {SCALE} times); "
-          f"wire and via currents below are multiplied by {SCALE}")
-
-    judged = []
-    for net in sorted(nets, key=lambda net: net.getName()):
-        stem = os.path.join(folder, re.sub(r"[^\w.!-]", "_", net.getName()))
-        path = stem + ".current.csv"
-        if not os.path.isfile(path):
-            fail(f"{net.getName()}: {path} does not exist")
-            continue
-        report_drop(net.getName(), stem, feeds.get(net.getName(), []), net.getSigType() == "GROUND")
-        shapes = Shapes(block, net, dbu)
-        worst_wire, worst_via = check_net(net.getName(), path, shapes, cuts_between, kinds, limits, dbu)
-        judged.append((net.getName(), worst_wire, worst_via))
-
-    powers = read_powers(os.environ.get("INSTANCES") or os.path.join(folder, os.pardir, "power", "instances.tsv"))
-    check_cell_pins(block, nets, powers, limits, dbu)
+    figures = []
+    for name in options.nets:
+        stem = os.path.join(options.network, name)
+        shapes = Shapes(stem + ".shapes.tsv")
+        network = Network(stem + ".sp")
+        volts, drawn, unfed = solve(name, network, shapes, options.through_terminals)
+        feed_volts = numpy.mean(list(network.feeds.values()))
+        drop = float(numpy.max(numpy.abs(volts[~unfed] - feed_volts)))
+        print(f"\n{name}: {drawn * 1e3:.3f} mA drawn at {len(network.sinks)} terminals, "
+              f"{len(network.names)} nodes, {len(network.feeds)} of them feeds and "
+              f"{numpy.count_nonzero(unfed)} in parts that carry no current and reach no feed")
+        theirs = signoff_drop(os.path.join(options.signoff, name + ".log")) if options.signoff else None
+        beside = f", sign-off's {theirs * 1e3:.2f} mV" if theirs is not None else ""
+        print(f"  static drop in this model {drop * 1e3:.2f} mV ({drop / CORE_SUPPLY:.3%}), not judged here{beside}")
+        worst = judge(name, network, shapes, volts, limits, kinds, cuts_between, options.list)
+        figures.extend(worst.values())
 
     print("")
     if errors:
         print(f"FAIL current_density: {errors} failures")
         sys.exit(1)
-    worst = max((item for _, wire, via in judged for item in (wire, via)), key=lambda item: item[0])
-    print(f"PASS current_density: {', '.join(name for name, _, _ in judged)} within {DERATE:.0%} of the limits, "
-          f"worst {worst[0]:.3f} of it ({worst[3]})")
+    top = max(figures, key=lambda item: item[0])
+    print(f"PASS current_density: {', '.join(options.nets)} within {DERATE:.0%} of the limits, "
+          f"worst {top[0]:.3f} of it ({top[3]})")
 
 
 try:
     main()
+except SystemExit:
+    raise
 except Exception as error:
     stop(f"current_density: {type(error).__name__}: {error}")
