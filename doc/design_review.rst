@@ -107,7 +107,7 @@ R32    S    The solver's stored gain ran through its     The floor compare is a 
             16-bit floor compare into the fill selects   every iteration end takes a second cycle        bench, r30
             of both gain arrays, about 800 loads,        (22,234 solver cycles).
             0.275 ns over at slow (r27).
-R33    M    One write address drove all eight banks and  A kept copy of the write address register      electrical sign-off,
+R33    M    One write address drove all eight banks and  A kept copy of the write address register       electrical sign-off,
             missed their input slew limit on banks 0     for each pair of banks, which joins that        r30
             and 1 (r27).                                 pair's channel region.
 R34    M    The routed ECO, which repairs hold in the    The scan hold stage takes 0.15 ns more on       scan-mode slack, r30
@@ -128,4 +128,11 @@ R38    M    The IR solver links each cell's supply pin   Each cell's own current
             shapes to one node at 1 mOhm, so rail        narrowest Metal1 supply shape; the solver's     script, r34
             current crossed a register's 0.23 um finger  figure stays open as a tool item.
             at 1.058 of the derated limit (r30).
+R39    S    The same links bridge the rail under every   The script solves the solver's network with     current-density cases
+            cell, so the rail current there was missing  the links removed, each cell's current drawn    in CI, current-density
+            and no figure measured the Metal1 rails. A   at its pin's nodes, and judges each Metal1      script, r35
+            rail under three cells, fed at one end,      rail by the current across it. Worst rail
+            reads 0.002 of the limit through the links   0.496, wire 0.676, via 0.298, finger 0.576;
+            where two and a half cells' current gives    the tool row of R38 is withdrawn.
+            0.592 (r34's findings, hand case).
 =====  ===  ===========================================  ==============================================  =======================

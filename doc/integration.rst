@@ -19,7 +19,7 @@ sync and noise controls of the receivers and is configured over SPI.
 The die is 2,510 x 2,510 um in IHP SG13G2 and carries 64 pads, 44 for
 signals and 20 for supplies, each with a 70 x 70 um bond pad. The core
 runs at 1.2 V and the pad ring at 3.3 V. The figures in this document
-come from run r34, the newest whole run, unless another run is named.
+come from run r35, the newest whole run, unless another run is named.
 Release 1.0 was built by run r27. The register map, the
 sample format and the output frame are given in the interface
 specification.
@@ -37,7 +37,7 @@ the south edge from east to west. The bond pads stand on a pitch of
 114 um, and the centre of site 0 lies 394 um from the corner at which its
 edge starts. Every bond-pad centre lies 105 um inside the die edge. With
 the origin at the south-west corner of the die, the centre of site s is
-placed as given in the following table (run r34).
+placed as given in the following table (run r35).
 
 ======  ====================  ====================
 Edge    x (um)                y (um)
@@ -106,9 +106,9 @@ IOVDD    3.3 V     3.0 to 3.6 V    4      W9, N7, E7, S11
 IOVSS    0 V                       4      W12, N8, E8, S12
 =======  ========  ==============  =====  ===========================================
 
-The core carries no decoupling cells, because decap cells placed after
-routing break a Metal1 spacing rule. The package and the board must
-therefore supply the decoupling of VDD close to the six VDD pads.
+The core carries 488 pF of decap cells in the array and around the dump
+adder (design specification, section 9). The package and the board must
+supply the rest of the decoupling of VDD close to the six VDD pads.
 
 3.2 Power
 ---------
@@ -119,7 +119,7 @@ gate-level simulation of the reference workload, four frames of the
 calibration sequence with all receivers active. The peak window is the
 3 us of that workload in which correlated noise is high, the solver runs
 and a drain of the accumulator is in progress. The results are
-given in the following table (run r34).
+given in the following table (run r35).
 
 ==================  ============  ============  ==========================
 Rail                Peak window   Workload      Current at the peak
@@ -138,13 +138,26 @@ abstract models. Leakage is 0.03 mW at the typical corner and 0.08 mW at
 the slow corner (1.08 V, 125 C). The clock trees take 48.8 mW of the
 peak.
 
+3.3 Static drop and current density
+------------------------------------
+
+The static drop at the peak window's power is 9.4 mV (0.784%) on VDD and
+9.6 mV (0.799%) on VSS in sign-off's analysis of run r35, fed at the six
+pads of each rail. At 1.25 times that power every supply wire and via
+stays within 0.676 of 60% of the technology LEF's DC limit. The worst is
+a Metal5 stripe of VDD beside the west pads, and the worst Metal1 rail
+reaches 0.496 on VSS. ``reports/current_density.rpt`` names the worst
+rail, wire, via and pin finger of each rail. In the network of that
+report the rails carry the current under each cell, and its drop is
+14.3 mV on VDD and 15.3 mV (1.27%) on VSS.
+
 4 Power-up and reset
 ====================
 
 No order between VDD and IOVDD has been verified. ``rst_n`` must be held
 low while the supplies ramp and until ``clk`` and ``rx_clk`` run, and then
 for the minimum length given below. A four-state simulation of the final
-netlist shows all 12 outputs known after the reset (run r34). The resets
+netlist shows all 12 outputs known after the reset (run r35). The resets
 and their timing at the pins are given in the following table.
 
 ===============  ==========  =========================================================
@@ -181,7 +194,7 @@ Pin           Direction  Frequency    Requirement
 ============  =========  ===========  ===========================================
 
 The delay from the ``clk`` pin to the registers is at most 2.956 ns at
-the slow corner (run r34). It is inside every output budget below, so a board
+the slow corner (run r35). It is inside every output budget below, so a board
 needs no clock alignment beyond these budgets.
 
 6 Port timing
@@ -271,7 +284,7 @@ status bit is set.
 directly, the scan chain ends replace the functional outputs and
 ``scan_en`` = 1 shifts the chains. Eight chains are stitched, six on
 ``clk``, one on ``rx_clk`` and one on ``spi_sclk``. The chains are given
-in the following table (run r34).
+in the following table (run r35).
 
 =====  ============  ===================  ============  ======
 Chain  Scan input    Scan output          Clock         Length
@@ -303,7 +316,7 @@ half a shift cycle after it changes: the six ``clk`` chains at
 ``u_scan_head_0`` to ``u_scan_head_5``, and the ``rx_clk`` and
 ``spi_sclk`` chains at their first capture registers, which already use
 the falling edge. A flush through all eight chains on the final netlist
-returned every bit (run r34).
+returned every bit (run r35).
 
 8 Hand-off views
 ================
@@ -328,20 +341,18 @@ View                               Content
 ``reports/power.rpt``              power by rail and unit, peak window and workload
 ``reports/VDD.log``, ``VSS.log``   static drop of each core rail, with the voltage and
                                    current of every node and segment in CSV files
-``reports/current_density.rpt``    supply wire and via currents against the LEF limits
+``reports/current_density.rpt``    worst Metal1 rail, wire, via and pin finger of each
+                                   core rail against the LEF limits
 =================================  ===========================================================
 
 9 Known limitations
 ===================
 
-The chip passes sign-off in run r34. The items below are open in the
+The chip passes sign-off in run r35. The items below are open in the
 project's own checks of that run, each with its figure.
 
 - On 103 Metal2 stubs the clock trunks' double-width rule narrows to the
   default width beyond the pins' cells.
-- The IR solver reports 1.058 of the derated current limit at 1.25 times
-  the peak power in one register's supply-pin finger, a figure of the
-  solver's terminal model; the cells' own currents reach 0.576 of it.
 - The skew of ``clk`` is 0.593 ns against 0.6 ns.
 - The IOVDD power and the SRAM and pad shares of the power are
   estimates (section 3.2).

@@ -712,7 +712,7 @@ cells placed after detailed routing broke the Metal1 spacing rule M1.b.
 The Liberty gives no capacitance for these cells, so it is taken from the
 kit's SPICE models at 1.2 V and 25 C (17.9 fF for ``sg13g2_decap_4`` and
 35.5 fF for ``sg13g2_decap_8``). The decap placed on the global-routing
-database of run r28, which runs r29 to r31 share and r33 and r34
+database of run r28, which runs r29 to r31 share and r33 to r35
 repeat, is given in the following table.
 
 ======  ==============================  ======  ===========
@@ -739,36 +739,53 @@ to it, where the strap leaves the pad row. ``scripts/power_sources.tcl``
 writes these 12 points from the database into
 ``signoff/erlcorr.power.toml``.
 
-The drop and current density of run r34 are given in the following
-table. Sign-off's static analysis starts from the power of the
-workload's peak window at the typical corner (113.0 mW on the core
-rails) and feeds each rail at its 6 pad points. The drop is judged at
-1.0 times that power against 1.6%, which is 2% at 1.25 times, and
-``scripts/current_density.py`` multiplies every segment's current by 1.25
-and compares it with 60% of the technology LEF's DC limit.
+Sign-off's static analysis starts from the power of the workload's peak
+window at the typical corner (113.0 mW on the core rails), feeds each
+rail at its 6 pad points and judges the drop at 1.0 times that power
+against 1.6%, which is 2% at 1.25 times. The drop of run r35 is 9.4 mV
+(0.784%) on VDD and 9.6 mV (0.799%) on VSS.
 
-=========  ============================  ==============================================  ==============================
-Rail       Worst drop                    Worst wire                                      Worst via
-=========  ============================  ==============================================  ==============================
-VDD        9.4 mV, 0.784%, at            Metal1 0.26 um, 0.127 mA, 0.811, pin of         Via4 x 6, 0.458 mA, 0.318, at
-           (886.1, 1621.6)               ``u_scan_head_5`` (521.5, 1145.2); grid:        (2115.1, 1947.8)
-                                         Metal5 1.60 um, 1.020 mA, 0.531
-VSS        9.6 mV, 0.799%, at            Metal1 0.23 um, 0.149 mA, 1.058, pin of         Via4 x 6, 0.308 mA, 0.214, at
-           (997.0, 1617.8)               ``u_long_acc.bank_rdata[5]`` (968.1, 604.6);    (1262.5, 432.0)
-                                         grid: Metal1 0.44 um, 0.167 mA, 0.631
-=========  ============================  ==============================================  ==============================
+The current density is judged on the IR solver's own network of each
+rail, which ``scripts/pg_network.tcl`` writes with ``write_pg_spice``
+from the same power per instance and the same feed points. Pad cells
+draw their power from the I/O supply and none from the core rails. In
+that network each cell has one terminal node, linked at 1 mOhm to every
+node inside its supply pin. A cell's pin covers its stretch of the rail,
+so these links bridge the rail under every cell and carry the rail
+current in place of the Metal1. ``scripts/current_density.py`` removes
+the links and draws each cell's current at the nodes of its pin, each
+node taking the part of the cell's width nearest to it. It solves the
+network with a sparse direct solver (SciPy), multiplies every current by
+1.25 and compares it with 60% of the technology LEF's DC limit.
 
-The solver joins every shape of a cell's supply pin to one terminal node
-through links of 1 mOhm, so in its results rail current crosses a cell
-through the fingers of its supply pin, which are dead ends in the layout.
-Both worst wires are such fingers: the VSS finger of
-``u_long_acc.bank_rdata[5]`` carries 0.119 mA in the solver's results,
-while the register draws 5.3 uA. That figure is listed in
-``signoff/pending`` as a tool item. The script therefore also judges
-every cell's own current, from sign-off's power per instance, against the
-narrowest Metal1 shape of its supply pins. The worst is 0.576, a
-``sg13g2_buf_16`` of the clk tree (0.090 mA through a 0.26 um shape).
-Every grid wire, via and cell is within the aim of 0.9.
+The solver meshes each rail together with the pins of the cells on it,
+and some of its resistors run diagonally through the pins' fingers. A
+Metal1 rail is therefore judged by the current that crosses it at each
+x, summed over the Metal1 resistors within half a row of the rail. A pin
+finger is a dead end of its cell and carries at most the cell's own
+current, which is judged at the narrowest Metal1 shape of the pin. Other
+wires are judged resistor by resistor at the width of the shape that
+holds them, and vias by the current per cut of each via array. The worst
+of each kind in run r35 is given in the following table, as a ratio to
+the derated limit.
+
+====  ============================================  ===========================================
+Rail  Item                                          Worst, at 1.25 times the peak
+====  ============================================  ===========================================
+VDD   Metal1 rail, 0.44 um                          0.364, 0.096 mA at (997.0, 1621.6)
+VDD   other wire, Metal5 1.60 um                    0.676, 1.298 mA at (384.4, 965.0)
+VDD   via, Via4 of 6 cuts                           0.298, 0.072 mA per cut at (2115.1, 1947.8)
+VDD   pin finger, 0.26 um, ``clkbuf_1_1_2_clk_in``  0.576, 0.090 mA at (1424.3, 1146.0)
+VSS   Metal1 rail, 0.44 um                          0.496, 0.131 mA at (1489.4, 1617.8)
+VSS   other wire, Metal5 1.60 um                    0.497, 0.954 mA at (389.9, 961.2)
+VSS   via, Via4 of 6 cuts                           0.253, 0.061 mA per cut at (1262.5, 432.0)
+VSS   pin finger, 0.26 um, ``clkbuf_1_1_2_clk_in``  0.576, 0.090 mA at (1424.3, 1148.6)
+====  ============================================  ===========================================
+
+Every item is within the aim of 0.9, so the grid is built as before.
+Without the bridges the rails carry their own current, and the drop in
+the script's network is 14.3 mV (1.19%) on VDD and 15.3 mV (1.27%) on
+VSS. The script prints it beside sign-off's figure and does not judge it.
 
 10 Flow
 =======
@@ -830,7 +847,7 @@ setup in run r28.
 11 Results
 ==========
 
-The figures below come from run r34 (``runs/r34.rst``), built from a
+The figures below come from run r35 (``runs/r35.rst``), built from a
 clean checkout with an empty build folder. The main figures are given in
 the following table. Every miss is listed in ``signoff/pending`` and in
 the run record.
@@ -848,12 +865,13 @@ slew, capacitance, fanout          met at every corner
 clk skew and insertion delay       0.593 ns and 2.956 ns
 narrow trunk stubs outside cells   103 (1,677 inside the pins' cells)
 static drop, VDD and VSS           0.784% and 0.799%
-current density, grid wire, via    0.631 and 0.318 of 60% of the LEF limit
-current density, cells' own        0.576 of it (solver's pin finger 1.058)
+current density, Metal1 rail       0.496 of 60% of the LEF limit
+current density, wire, via         0.676 and 0.298 of it
+current density, pin finger        0.576 of it
 DRC, LVS, routing opens            0, clean, 0
 antenna                            0 nets over
 =================================  ==========================================
 
 .. figure:: routed.png
 
-   Routed chip of run r34, without the top-metal straps.
+   Routed chip of run r35, without the top-metal straps.

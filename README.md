@@ -10,7 +10,7 @@ source-synchronous port. It drives the receivers' Walsh sync and noise
 controls and is configured over SPI. The chip is one flat level in IHP
 SG13G2 at 133.3 MHz with 10 SRAMs and a 64-pad ring.
 
-![Routed chip, run r34](doc/routed.png)
+![Routed chip, run r35](doc/routed.png)
 
 The design specification (`doc/spec.rst`) holds the units, the solver
 arithmetic, the floorplan, clocking and power grid; the interface
@@ -20,25 +20,33 @@ in `runs/`.
 
 ## Status
 
-Release 1.0 is commit fc2be62, tagged `release-1.0`, built by run r27
-(`runs/r27.rst`). The newest whole run is r34 (`runs/r34.rst`): a clean
-clone of d594ddd with an empty build folder ran `make signoff` to the end
-without a change. Its databases up to the final one are byte for byte
-those of r33 (`runs/r33.rst`), which had been brought from 072788a to
-3edea74 during detailed routing.
+Release 1.1 is commit d42e431, tagged `release-1.1`, built by run r35
+(`runs/r35.rst`): a clean clone of that commit with an empty build folder
+ran `make signoff` and then `make views`, without a change. Sign-off
+ended `SIGNOFF PASS erlcorr: 30 passed; not applicable: lock, frozen,
+levels, faults`: setup and hold at every corner in both modes, electrical
+limits, clocks, IR drop, routing, antennas, DRC and LVS pass. This is
+signed off. The project's own scripts pass except the clock-tree script,
+which reads 103 narrow trunk segments outside the pins' cells, a class
+that three attempts have missed (`signoff/pending`). The trunk-width
+target is therefore not met, and the release is handed over with it
+listed. The table below, the views and the picture are from r35.
 
-Sign-off of r34 ended `SIGNOFF PASS erlcorr: 30 passed; not applicable:
-lock, frozen, levels, faults`: setup and hold at every corner in both
-modes, electrical limits, clocks, IR drop, routing, antennas, DRC and LVS
-pass. The project's own scripts still fail on two items, each in
-`signoff/pending` with its figure and cause. The clock-tree script reads
-103 narrow trunk segments outside the pins' cells, a class that three
-attempts have missed. The current-density script reads 1.058 of the
-derated limit at a 0.23 um finger of a register's supply pin, where the
-IR solver's terminal node carries rail current; this stands as a tool
-item, and every grid wire, via and cell's own current is within the aim.
-The table below gives r34's figures; `make views` and the picture are
-from r34.
+The supply current density is measured on the IR solver's network with
+each cell's current drawn at its own pin. The solver's terminal links,
+which bridged the rail under every cell, are left out, so the Metal1
+rails carry the current that they carry in the layout. Every supply wire
+and via is within 0.676 of 60% of the LEF limit, and the worst Metal1 rail
+reads 0.496 (design specification, section 9).
+
+Release 1.0 (commit fc2be62, tagged `release-1.0`, run r27,
+`runs/r27.rst`) ended `SIGNOFF FAIL` and is not signed off. Setup missed
+by 0.275 ns at the slow corner on 373 endpoints, scan-mode hold by
+0.148 ns on 76 endpoints, one clock pin's slew was 208 ps against
+150 ps, eight SRAM address pins were over their slew limit at the slow
+corner and one clock net broke the antenna ratio. Its rtl, crossings,
+routing, drc, lvs and parasitics checks failed on stale rows of
+`signoff/pending`, and its record check on figures that had moved.
 
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
 from a report, a review or a failing test. Three were made. At a9b5f40,
@@ -67,45 +75,46 @@ figure names its run.
 
 | Target                                        | Limit              | Measured                                | Run, commit                      |
 |-----------------------------------------------|--------------------|-----------------------------------------|----------------------------------|
-| Sign-off, whole run                           | SIGNOFF PASS       | SIGNOFF PASS, 30 checks                 | r34, d594ddd                     |
-| Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                          | r34, d594ddd                     |
-| Solver cycles, 16 iterations and correction   | 30,000             | 22,234                                  | test=workload, r34               |
-| Dropped samples in the workload               | 0                  | 0                                       | test=workload, r34               |
-| Mutants caught                                | 26 of 30, 14 of 20 | 29 of 30, 17 of 20                      | r34                              |
-| Line and branch coverage                      | 90%, 90%           | 99.8%, 98.6%                            | r34                              |
-| Gate-level runs, synthesized and final        | every run passes   | 24 of 24 items                          | r34                              |
-| Netlist against RTL, register by register     | every register     | proved                                  | rtl check, r34                   |
-| Logic cells after synthesis                   | about 30,000       | 37,311 (37,369 with ties)               | r34                              |
-| Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)             | r34                              |
-| Utilization, final, fill left out             | 56% at the start   | 68.9%                                   | r34                              |
-| Setup WNS, slow_1p08V_125C, func              | 0 ns               | +0.151 ns                               | r34                              |
-| Setup, typical and fast, func                 | 0 ns               | +1.203 ns, +1.638 ns                    | r34                              |
-| Hold, all corners, func                       | 0 ns               | +0.091 ns at fast                       | r34                              |
-| Scan mode setup and hold                      | 0 ns               | +0.571 ns setup, +0.041 ns hold         | r34                              |
-| Slew, capacitance, fanout, every corner       | Liberty limits     | met                                     | r34                              |
-| Clock-pin slew, typical                       | 150 ps             | met, 53 ps at the worst register pin    | r34                              |
-| Clock skew, clk, slow corner                  | 0.6 ns             | 0.593 ns                                | scripts/clock_tree.tcl, r34      |
-| Insertion delay, clk, from the pad            | 3.5 ns             | 2.956 ns                                | scripts/clock_tree.tcl, r34      |
-| Clock trunks at twice width and spacing       | every trunk wire   | **103** narrow segments outside pin cells | scripts/clock_tree.tcl, r34    |
-| Power in the workload's peak window, typical  | none               | 117.6 mW                                | r34                              |
-| Static drop at the workload's peak            | 1.6% per rail      | VDD 0.784%, VSS 0.799%                  | r34                              |
-| Supply current density at 1.25 times the peak | 60% of the LEF's   | **1.058** at a pin finger (tool item); grid 0.631, via 0.318, cells 0.576 | scripts/current_density.py, r34 |
-| DRC, kit main rules and density               | no marker          | 0                                       | r34                              |
-| LVS                                           | clean              | clean                                   | r34                              |
-| Routing: opens, shorts, rules                 | none               | 0 of each                               | r34                              |
-| Antenna                                       | ratio 200          | 0 nets over                             | r34                              |
-| Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                  | scripts/scan_flush.py, r34       |
-| Control outputs known after reset             | no X or Z          | 12 outputs known                        | scripts/reset_x.py, r34          |
-| Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r34 |
-| Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r34    |
-| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 11 min 43 s at 8 threads      | .ci/run, d1fe870                 |
+| Sign-off, whole run                           | SIGNOFF PASS       | SIGNOFF PASS, 30 checks                 | r35, d42e431                     |
+| Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                          | r35, d42e431                     |
+| Solver cycles, 16 iterations and correction   | 30,000             | 22,234                                  | test=workload, r35               |
+| Dropped samples in the workload               | 0                  | 0                                       | test=workload, r35               |
+| Mutants caught                                | 26 of 30, 14 of 20 | 29 of 30, 17 of 20                      | r35                              |
+| Line and branch coverage                      | 90%, 90%           | 99.8%, 98.6%                            | r35                              |
+| Gate-level runs, synthesized and final        | every run passes   | 24 of 24 items                          | r35                              |
+| Netlist against RTL, register by register     | every register     | proved                                  | rtl check, r35                   |
+| Logic cells after synthesis                   | about 30,000       | 37,311 (37,369 with ties)               | r35                              |
+| Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)             | r35                              |
+| Utilization, final, fill left out             | 56% at the start   | 68.9%                                   | r35                              |
+| Setup WNS, slow_1p08V_125C, func              | 0 ns               | +0.151 ns                               | r35                              |
+| Setup, typical and fast, func                 | 0 ns               | +1.203 ns, +1.638 ns                    | r35                              |
+| Hold, all corners, func                       | 0 ns               | +0.091 ns at fast                       | r35                              |
+| Scan mode setup and hold                      | 0 ns               | +0.571 ns setup, +0.041 ns hold         | r35                              |
+| Slew, capacitance, fanout, every corner       | Liberty limits     | met                                     | r35                              |
+| Clock-pin slew, typical                       | 150 ps             | met, 53 ps at the worst register pin    | r35                              |
+| Clock skew, clk, slow corner                  | 0.6 ns             | 0.593 ns                                | scripts/clock_tree.tcl, r35      |
+| Insertion delay, clk, from the pad            | 3.5 ns             | 2.956 ns                                | scripts/clock_tree.tcl, r35      |
+| Clock trunks at twice width and spacing       | every trunk wire   | **103** narrow segments outside pin cells | scripts/clock_tree.tcl, r35    |
+| Power in the workload's peak window, typical  | none               | 117.6 mW                                | r35                              |
+| Static drop at the workload's peak            | 1.6% per rail      | VDD 0.784%, VSS 0.799%                  | r35                              |
+| Supply current density at 1.25 times the peak | 60% of the LEF's   | 0.676 (VDD, Metal5); Metal1 rail 0.496, via 0.298, pin finger 0.576 | scripts/current_density.py, r35 |
+| DRC, kit main rules and density               | no marker          | 0                                       | r35                              |
+| LVS                                           | clean              | clean                                   | r35                              |
+| Routing: opens, shorts, rules                 | none               | 0 of each                               | r35                              |
+| Antenna                                       | ratio 200          | 0 nets over                             | r35                              |
+| Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                  | scripts/scan_flush.py, r35       |
+| Control outputs known after reset             | no X or Z          | 12 outputs known                        | scripts/reset_x.py, r35          |
+| Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r35 |
+| Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r35    |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 13 min 44 s, 8 threads on 5 cores | .ci/run, d42e431             |
 
 ## Test command
 
     make ci
 
 `make ci` runs `signoff run signoff/erlcorr.toml --only
-lock,design,bench,mutants,coverage`, then the flow to a legal placement
+lock,design,bench,mutants,coverage`, the current-density hand case and
+its failing variants, then the flow to a legal placement
 (`make ci-flow`) with the early sign-off, the floorplan check and the
 floorplan check's failing case. `.ci/run` installs what it needs and calls
 it.
@@ -130,7 +139,7 @@ listed in the following table.
 | Bonding list                              | `bonding_list.csv`                     | `make bonding-list`                     |
 | Power by rail and unit                    | `reports/power.rpt`                    | `make power-report`, after `make signoff` |
 | Static drop per rail                      | `reports/VDD.log`, `VSS.log`, `*.csv`  | `make signoff`, copied by `make views`  |
-| Supply current density                    | `reports/current_density.rpt`          | `make views`                            |
+| Supply current density                    | `reports/current_density.rpt`          | `make current-density`, copied by `make views` |
 
 The package and board view of the chip is in `doc/integration.rst`.
 
@@ -139,13 +148,16 @@ The package and board view of the chip is in `doc/integration.rst`.
 The project's sign-off is the installed `signoff` command (version 1.6d).
 The flow needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 its built-in slang reader, Verilator, Icarus, KLayout with its Python
-module and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result
-and is never committed; every stage is rebuilt from the committed files.
+module and the IHP SG13G2 kit in `$PDK_ROOT`. The current-density solve
+runs under `/usr/bin/python3` and imports NumPy and SciPy, from the Debian
+packages `python3-numpy` and `python3-scipy`, which `.ci/run` installs.
+`build/` holds every result and is never committed; every stage is
+rebuilt from the committed files.
 
 ## Open items
 
-Run r34 passes sign-off. The misses of the project's own scripts, each
-with its figure and cause in `signoff/pending` and `runs/r33.rst` and `runs/r34.rst`:
+Run r35 passes sign-off. The open items, with the trunk class's figure
+and cause in `signoff/pending` and `runs/r33.rst`:
 
 - The router narrows the trunk rule at every pin, and 103 Metal2 stubs
   stay narrow outside the pins' cells after the final stage has widened
@@ -154,15 +166,19 @@ with its figure and cause in `signoff/pending` and `runs/r33.rst` and `runs/r34.
   them. One access point per pin stopped the router (DRT-1231), and
   rerouting the neighbours of widened stubs made the router taper the
   trunks again (285). The class stays open after these three attempts.
-- The IR solver joins every shape of a cell's supply pin at one terminal
-  node, so rail current crosses a register's 0.23 um supply finger at
-  1.058 of the derated limit, where the register itself draws 5.3 uA.
-  This is a tool item; the cells' own currents (worst 0.576), the grid's
-  wires (0.631) and vias (0.318) stand in and meet the aim of 0.9.
+- Sign-off's static drop (0.784% and 0.799%) rests on the IR solver's
+  network, whose cell terminals bridge the rails. In the current-density
+  network, where the rails carry that current, the drop is 1.19% on VDD
+  and 1.27% on VSS, also within 1.6%. The script prints it and does not
+  judge it.
+- The current-density script splits each cell's current over its pin's
+  nodes by position along the cell, and judges a pin finger at its whole
+  cell's current. The split was not compared with a transistor-level
+  extraction of any cell.
 - clk skew meets its limit by 7 ps (0.593 ns), against the aim of 0.5 ns.
 - The lock check reports N/A in a checkout that has no sibling folder
   with the locked limits.
-- Four mutants survive in r34 (29 of 30 and 17 of 20 caught). The
+- Four mutants survive in r35 (29 of 30 and 17 of 20 caught). The
   divider's count after a clear (15) is reloaded by every division start
   before its quotient is used. A one-cycle soft-reset pulse (94) clears
   every state in its first cycle, and the pulse length of 135 ns
@@ -177,7 +193,8 @@ with its figure and cause in `signoff/pending` and `runs/r33.rst` and `runs/r34.
   107 of r27 (the soft reset's clear of the frame's BLANK_DUMPS copy held
   off) is not among the survivors since r30. The floor compare's bit 5 (25 in earlier draws) is equivalent, since a 16-bit x
   is at most 63 exactly when bit 15 is set or bits 14 to 6 are clear.
-- Earlier runs: r33 (`runs/r33.rst`) added the trunk widening and
+- Earlier runs: r34 (`runs/r34.rst`) was the first whole run of one
+  commit from an empty build folder; r33 (`runs/r33.rst`) added the trunk widening and
   traced the current-density figure; r28 to r31 (`runs/r28.rst`) closed setup, scan hold and
   the electrical limits; r27 (`runs/r27.rst`) built release 1.0; r24
   (`runs/r24.rst`) was the last whole sign-off with clean routing before
