@@ -348,8 +348,10 @@ View                               Content
 9 Known limitations
 ===================
 
-The chip passes sign-off in run r35. The items below are open in the
-project's own checks of that run, each with its figure.
+Release 1.1 (run r35) passes every check of the sign-off command. It is
+not signed off as a whole, because the trunk-width target below is
+missed. The items below are open in the project's own checks of that
+run, each with its figure.
 
 - On 103 Metal2 stubs the clock trunks' double-width rule narrows to the
   default width beyond the pins' cells.

@@ -25,11 +25,12 @@ Release 1.1 is commit d42e431, tagged `release-1.1`, built by run r35
 ran `make signoff` and then `make views`, without a change. Sign-off
 ended `SIGNOFF PASS erlcorr: 30 passed; not applicable: lock, frozen,
 levels, faults`: setup and hold at every corner in both modes, electrical
-limits, clocks, IR drop, routing, antennas, DRC and LVS pass. This is
-signed off. The project's own scripts pass except the clock-tree script,
-which reads 103 narrow trunk segments outside the pins' cells, a class
-that three attempts have missed (`signoff/pending`). The trunk-width
-target is therefore not met, and the release is handed over with it
+limits, clocks, IR drop, routing, antennas, DRC and LVS pass. The
+project's own scripts pass except the clock-tree script, which reads 103
+narrow trunk segments outside the pins' cells, a class that three
+attempts have missed (`signoff/pending`). The design is therefore not
+signed off: the command's checks pass, and the trunk-width target is
+missed. The release is handed over from this database with that miss
 listed. The table below, the views and the picture are from r35.
 
 The supply current density is measured on the IR solver's network with
