@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import math
 import os
 import re
 import sys
