@@ -92,11 +92,12 @@ set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # The scan data inputs keep their setup checks whatever scan_en is, so the
-# scan inputs on rx_data[7:0] reach the chain heads from rx_clk. The six
-# clk chains start at a falling-edge register beside each pad, which is
-# read only in scan test. These paths are bounded like the other
-# crossings.
-set scan_heads [concat [get_pins {*/SCD}] [get_pins {u_scan_head_*/D}]]
+# scan inputs reach the chain heads from rx_clk. The six clk chains start
+# at a falling-edge register beside each of rx_data[5:0], which is read
+# only in scan test, and the spi_sclk chain at spi_miso's register on
+# rx_data[7]. These paths are bounded like the other crossings. The
+# rx_clk chain's head on rx_data[6] is timed by the input delays.
+set scan_heads [get_pins {u_scan_head_*/D u_scan_head_*/SCD u_spi.spi_miso*/SCD}]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rx_data[*]}] -to $scan_heads
 set_false_path -hold -from [get_ports {rx_data[*]}] -to $scan_heads
 

@@ -134,8 +134,10 @@ reason = "the read data is loaded within 10 core cycles (75 ns) of the 8th SPI c
 
 [[crossing]]
 scheme = "other"
+modes  = ["func"]
 from   = ["rx_data"]
-reason = "rx_data is timed against rx_clk by its input delays; its paths to the scan input registers and chain heads are used only in scan test"
+to     = ["u_scan_head_*"]
+reason = "rx_data[5:0] feed the falling-edge scan input registers at the heads of the six clk chains, which are read only in scan test"
 
 # ----------------------------------------------------------------------------
 # Decks
