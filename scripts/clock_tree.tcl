@@ -25,8 +25,9 @@ set insertion_limit 3.5
 # Slow corner, propagated clocks, parasitics
 # ----------------------------------------------------------------------------
 
+# Standard cells from the platform, as in the flow and sign-off
 define_corners slow
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach macro $macros { read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib }
 read_constraints
