@@ -188,7 +188,8 @@ signoff-early: $(SIGNOFF_DB)
 check-floorplan: $(SIGNOFF_DB)
 	DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# Must fail, on the swapped pads and the turned SRAM, and on nothing else
+# Must fail, on the swapped pads, the turned SRAM and the Metal3 strap, and
+# on nothing else
 check-floorplan-bad: $(SIGNOFF_DB)
 	@mkdir -p $(REPORTS)
 	-DB=$(SIGNOFF_DB) CASE=tests/cases/bad_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl \
@@ -196,7 +197,8 @@ check-floorplan-bad: $(SIGNOFF_DB)
 	grep '^FAIL' $(REPORTS)/check_floorplan_bad.log
 	grep -q '^FAIL pads on the south edge' $(REPORTS)/check_floorplan_bad.log
 	grep -q '^FAIL u_long_acc.u_bank_0.u_mem in bank row 0 is R0' $(REPORTS)/check_floorplan_bad.log
-	grep -q '^check_floorplan: 2 failures' $(REPORTS)/check_floorplan_bad.log
+	grep -q '^FAIL VDD has a wire on Metal3 at' $(REPORTS)/check_floorplan_bad.log
+	grep -q '^check_floorplan: 3 failures' $(REPORTS)/check_floorplan_bad.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views

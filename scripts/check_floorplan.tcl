@@ -212,6 +212,39 @@ foreach name {VDD VSS} {
   if {$net eq "NULL" || [llength [$net getSWires]] == 0} { fail "$name has no power grid" }
 }
 
+# Supply layers as the README lists them: Metal1 rails, Metal5 and the top
+# metals, and the Metal4 straps that stand as a miss. Metal2 and Metal3
+# carry only the cuts' landing pads of the via stacks.
+set strap_width [expr {round(1.2 * $dbu)}]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set straps 0
+  set strap_length 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      set where "([format %.3f [um [$box xMin]]], [format %.3f [um [$box yMin]]])"
+      switch -- $layer {
+        Metal1 {
+          if {[$box getWireShapeType] ne "FOLLOWPIN"} { fail "$name has a Metal1 [$box getWireShapeType] shape at $where" }
+        }
+        Metal4 {
+          if {[$box getDX] != $strap_width || [$box getDY] <= [$box getDX]} {
+            fail "$name has a Metal4 shape at $where that is no upright 1.2 um strap"
+          }
+          incr straps
+          incr strap_length [$box getDY]
+        }
+        Metal5 - TopMetal1 - TopMetal2 {}
+        default { fail "$name has a wire on $layer at $where" }
+      }
+    }
+  }
+  puts "supply $name Metal4 straps $straps, [format %.1f [expr {[um $strap_length] / 1000.0}]] mm"
+}
+
 if {$errors} {
   puts "check_floorplan: $errors failures"
   exit 1

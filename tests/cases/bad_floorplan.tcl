@@ -1,9 +1,10 @@
 # ============================================================================
-# bad_floorplan.tcl -- swapped clock pads and a turned SRAM
+# bad_floorplan.tcl -- swapped clock pads, a turned SRAM, a Metal3 strap
 # ============================================================================
 
 # check_floorplan must reject this: the clk and rx_clk pads trade places on
-# the south edge, and bank 0 loses its mirror, so its pins face the pads
+# the south edge, bank 0 loses its mirror, so its pins face the pads, and
+# VDD gets a strap on Metal3
 
 set block [ord::get_db_block]
 
@@ -22,3 +23,8 @@ $bank setPlacementStatus PLACED
 $bank setOrient R0
 $bank setLocation {*}$corner
 $bank setPlacementStatus FIRM
+
+set vdd_wire [lindex [[$block findNet VDD] getSWires] 0]
+set metal3   [[ord::get_db_tech] findLayer Metal3]
+set core     [$block getCoreArea]
+odb::dbSBox_create $vdd_wire $metal3 [$core xMin] [$core yMin] [expr {[$core xMin] + 2000}] [$core yMax] STRIPE
