@@ -208,10 +208,10 @@ VIEWS_OUT := $(BUILD)/views
 
 views: $(STAGES)/final.odb $(STAGES)/final.gds bonding-list power-report
 	@mkdir -p $(VIEWS_OUT)/reports
-	for corner in slow typ fast; do \
-	  IN_DB=$(STAGES)/final.odb CORNER=$$corner OUT_DIR=$(VIEWS_OUT) \
-	    $(OPENROAD) flow/handoff.tcl > $(REPORTS)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(REPORTS)/handoff_$$corner.log; exit 1; }; \
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  IN_DB=$(STAGES)/final.odb CORNER=$${corner%%:*} SPEF=$(FULL_RUN)/parasitics/$${corner#*:}.spef OUT_DIR=$(VIEWS_OUT) \
+	    $(OPENROAD) flow/handoff.tcl > $(REPORTS)/handoff_$${corner%%:*}.log 2>&1 \
+	    || { tail -20 $(REPORTS)/handoff_$${corner%%:*}.log; exit 1; }; \
 	done
 	IN_DB=$(STAGES)/final.odb CORNER=typ MODE=scan OUT_DIR=$(VIEWS_OUT) \
 	  $(OPENROAD) flow/handoff.tcl > $(REPORTS)/handoff_scan.log 2>&1 \

@@ -35,10 +35,12 @@ if {$mode ne "func"} exit
 # Parasitics and timing model
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
-write_spef $out/erlcorr_$corner.spef
+# Each corner's SPEF is the one sign-off timed that corner with, with its
+# own capacitance scaling and cut resistances
+set spef $::env(SPEF)
+if {![file isfile $spef]} { error "no sign-off parasitics for corner $corner: $spef" }
+file copy -force $spef $out/erlcorr_$corner.spef
+read_spef $out/erlcorr_$corner.spef
 write_timing_model -library_name erlcorr_$corner -cell_name erlcorr $out/erlcorr_$corner.lib
 if {$corner ne "typ"} exit
 
