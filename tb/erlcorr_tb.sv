@@ -170,10 +170,18 @@ module erlcorr_tb;
   bit            disturb_active  = 0;
   bit            disturb_fast    = 0;
   bit            align_pending   = 0;
-  bit            align_touched   = 0;
+  bit            align_seen      = 0;
+  bit            align_by_slip   = 0;
+  bit            align_unsure    = 0;
+  real           align_clear_time = -1.0e9;
   bit            word9_known     = 1;
   int            slips_expect    = 0;
   int            overruns_expect = 0;
+
+  // The chip takes a WALSH write some cycles after the bench notes it, and a
+  // slip lands anywhere in a disturbance of rx_clk. ALIGN is not checked in
+  // a frame whose boundary lies that close to either.
+  localparam real ALIGN_MARGIN_NS = 150.0;
 
   solver_model  solver;
   solver_state  state;
@@ -420,12 +428,16 @@ module erlcorr_tb;
       f = frame_count;
       if (f > 0) begin
         frame_end_time[f-1]     = $realtime;
-        frame_align_expect[f-1] = align_pending;
-        frame_align_dc[f-1]     = align_touched;
+        frame_align_expect[f-1] = align_seen;
+        frame_align_dc[f-1]     = align_unsure || (disturb_active && align_by_slip);
         frame_word9_known[f-1]  = word9_known;
         frame_word9[f-1]        = {16'(slips_expect), 16'(overruns_expect)};
       end
-      align_touched = 0;
+
+      // STATUS.ALIGN over the new frame
+      align_seen    = align_pending;
+      align_by_slip = 0;
+      align_unsure  = $realtime - align_clear_time < ALIGN_MARGIN_NS;
       frame_set[f] = new(shadow[A_FRAME_DUMPS], shadow[A_STEP], shadow[A_PATTERN], shadow[A_WALSH],
                          shadow[A_INDEX0], shadow[A_INDEX1]);
       frame_first_dump[f] = q;
@@ -457,11 +469,17 @@ module erlcorr_tb;
     disturb_active = 1;
     disturb_fast   = fast;
     word9_known    = 0;
+    align_by_slip  = !align_seen;
     align_pending  = 1;
+    align_seen     = 1;
     if (run_active && dump_ordinal >= 0) begin
       dump_disturbed[dump_ordinal]    = 1;
       dump_disturb_fast[dump_ordinal] = fast;
     end
+
+    // Word 9 is read as the header goes out, so a frame still in its solve may count this slip
+    foreach (frame_word9_known[f])
+      if (!received.exists(f)) frame_word9_known[f] = 0;
   endtask
 
   task automatic disturb_end();
@@ -1046,8 +1064,13 @@ module erlcorr_tb;
         if (run_active && dump_ordinal >= 0 && int'(data[11:8]) != walsh_delay_now)
           dump_delay_changed[dump_ordinal] = 1;
         walsh_delay_now = int'(data[11:8]);
+        if (align_pending) begin
+          align_clear_time = $realtime;
+          if (run_active && frame_count > 0 &&
+              $realtime - dump_time[frame_first_dump[frame_count-1]] < ALIGN_MARGIN_NS)
+            align_unsure = 1;
+        end
         align_pending = 0;
-        align_touched = 1;
       end
       default: ;
     endcase
@@ -1062,7 +1085,10 @@ module erlcorr_tb;
     walsh_delay_now = 0;
     run_active      = 0;
     align_pending   = 0;
-    align_touched   = 0;
+    align_seen      = 0;
+    align_by_slip   = 0;
+    align_unsure    = 0;
+    align_clear_time = -1.0e9;
     slips_expect    = 0;
     overruns_expect = 0;
     word9_known     = 1;
@@ -1387,6 +1413,51 @@ module erlcorr_tb;
     reg_write(A_CTRL, 0);
     wait_idle();
     rx_jitter_ns = 0.0;
+
+    align_over_frame();
+  endtask
+
+  // ALIGN held over a frame in which WALSH is rewritten after a slip
+  task automatic align_over_frame();
+    int  slips;
+    real write_time;
+
+    chip_reset();
+    settings(44, 32'h0103, PAT_SHSL);
+    load_model_table();
+    reg_write(A_CTRL, 1);
+
+    // Stopped rx_clk about 20,000 cycles before the end of frame 1
+    wait_frame_start(1);
+    wait_dump(frame_first_dump[1] + 18);
+    disturb_begin(0);
+    rx_stop_periods = 20;
+    slip_frame = frame_count - 1;
+    disturb_end();
+    read_slips(slips);
+    if (slips != 1) fail($sformatf("SLIPS expected 1 actual %0d", slips));
+    slips_expect = slips;
+    word9_known = 1;
+    expect_reg(A_STATUS, 32'h82, 32'h82);
+
+    // WALSH rewritten 10,000 cycles into frame 2
+    wait_frame_start(2);
+    write_time = dump_time[frame_first_dump[2]] + 10000.0 * period_ns;
+    if (write_time > $realtime) #(write_time - $realtime);
+    reg_write(A_WALSH, 32'h0000_0110);
+    expect_reg(A_STATUS, 32'h0, 32'h80);
+
+    // Flags of frames 1 to 3
+    wait_frames(4, 1.0e6);
+    for (int f = 1; f <= 3; f++) begin
+      if (!received.exists(f)) fail($sformatf("frame %0d was not received", f));
+    end
+    if (received.exists(1) && last_words[1].words[2] !== 32'h007)
+      fail($sformatf("frame 1 flags %03h where 007 is expected", last_words[1].words[2]));
+    if (received.exists(2) && last_words[2].words[2] !== 32'h004)
+      fail($sformatf("frame 2 flags %03h where 004 is expected", last_words[2].words[2]));
+    if (received.exists(3) && last_words[3].words[2][FLAG_ALIGN])
+      fail($sformatf("frame 3 flags %03h: ALIGN is set after the write to WALSH", last_words[3].words[2]));
   endtask
 
   // ==========================================================================
