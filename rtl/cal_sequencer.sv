@@ -236,6 +236,7 @@ module cal_sequencer
   logic [31:0] frame_number;
   logic        frame_slip;
   logic        frame_refill;
+  logic        frame_align;
 
   assign phase      = pattern_frame[2*pattern_index +: 2];
   assign accumulate = step_dump >= blank_dumps_frame;
@@ -355,6 +356,7 @@ module cal_sequencer
       count_m         <= '0;
       frame_slip      <= 1'b0;
       frame_refill    <= 1'b0;
+      frame_align     <= 1'b0;
       frame_info      <= '0;
     end else if (clear) begin
       dump_edge       <= 1'b0;
@@ -368,10 +370,12 @@ module cal_sequencer
       count_m         <= '0;
       frame_slip      <= 1'b0;
       frame_refill    <= 1'b0;
+      frame_align     <= 1'b0;
     end else begin
       dump_edge    <= 1'b0;
       frame_slip   <= frame_slip || slip;
       frame_refill <= frame_refill || refill;
+      frame_align  <= frame_align || align;
 
       if (slot == 2'd2 && (start_q || dump_end_q)) begin
         dump_edge       <= 1'b1;
@@ -385,7 +389,7 @@ module cal_sequencer
           frame_info.number      <= frame_number;
           frame_info.slip        <= frame_slip;
           frame_info.refill      <= frame_refill;
-          frame_info.align       <= align || frame_slip;
+          frame_info.align       <= align || frame_align || frame_slip;
           frame_info.count_s     <= count_s + 16'((phase == PH_SKY) && accumulate);
           frame_info.count_h     <= count_h + 16'((phase == PH_HIGH) && accumulate);
           frame_info.count_l     <= count_l + 16'((phase == PH_LOW) && accumulate);
@@ -403,6 +407,7 @@ module cal_sequencer
           count_m      <= '0;
           frame_slip   <= 1'b0;
           frame_refill <= 1'b0;
+          frame_align  <= 1'b0;
         end else if (accumulate) begin
           case (phase)
             PH_SKY:  count_s <= count_s + 16'd1;
