@@ -12,8 +12,8 @@ across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding below has a failing case and the fix
 now in the specification. The last column names the testbench run
 (``test=NAME`` of the top-level testbench) or flow run that covers it.
-Findings R17 to R20 came from a second reading of the plan, and R21
-from the first routed run.
+Findings R17 to R20 came from a second reading of the plan, R21 from
+the first routed run, and R40 to R44 from a reading of release 1.1.
 
 1 Findings
 ==========
@@ -135,4 +135,25 @@ R39    S    The same links bridge the rail under every   The script solves the s
             reads 0.002 of the limit through the links   0.496, wire 0.676, via 0.298, finger 0.576;
             where two and a half cells' current gives    the tool row of R38 is withdrawn.
             0.592 (r34's findings, hand case).
+R40    S    After a slip, a WALSH write 10,000 cycles    The sequencer records STATUS.ALIGN over the     test=walsh, its last
+            into the next frame cleared STATUS.ALIGN     whole frame, cleared at each frame start like   sequence
+            before the frame's last dump, so that frame  SLIP and REFILL, and the frame's ALIGN is its
+            read valid although its first samples were   OR.
+            demodulated before the realignment.
+R41    M    The hand-off SPEF and Liberty of every       Each corner's SPEF is sign-off's own for that   make views, r36
+            corner came from one nominal extraction, so  corner, and each Liberty model is written from
+            the slow model was faster and the fast       it in a session of its own.
+            model slower than the signed-off chip.
+R42    M    The rx_data crossing entry had no to and no  The entry is held to func mode and              crossings, r36
+            modes, so an unsynchronized use of a         u_scan_head_*, and the bound to the chain
+            receiver pin in the clk domain would pass,   heads in other domains.
+            and the rx_data bound reached every SCD
+            pin.
+R43    M    The skew check read the kit's newer          The clock-tree script reads the platform's      clock-tree script, r36
+            standard-cell Liberty, while synthesis, the  Liberty.
+            flow and sign-off read the platform's.
+R44    S    The grid carries supply straps on Metal4,    None in the layout: the straps are listed as a  floorplan check, r36
+            where the requirement allows only Metal5     miss in signoff/pending, and the floorplan
+            and the top metals, and no document listed   check holds the supply to the listed layers.
+            the deviation.
 =====  ===  ===========================================  ==============================================  =======================

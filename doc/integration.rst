@@ -160,21 +160,21 @@ for the minimum length given below. A four-state simulation of the final
 netlist shows all 12 outputs known after the reset (run r35). The resets
 and their timing at the pins are given in the following table.
 
-===============  ==========  =========================================================
-Reset            Minimum     Condition
-===============  ==========  =========================================================
-``rst_n`` low    400 ns      ``clk`` and ``rx_clk`` running; rises while ``spi_sclk`` is
-                             low, at least 50 ns before its next rising edge
-``spi_cs_n``     100 ns      high between transactions, and high after the rise of
-high                         ``rst_n`` before the first transaction
-soft reset       135 ns      started by ``CTRL.SRST``, timed by the chip (6 slots)
-===============  ==========  =========================================================
+====================  ==========  =========================================================
+Reset                 Minimum     Condition
+====================  ==========  =========================================================
+``rst_n`` low         400 ns      ``clk`` and ``rx_clk`` running; rises while ``spi_sclk`` is
+                                  low, at least 50 ns before its next rising edge
+``spi_cs_n`` high     100 ns      between transactions
+soft reset            135 ns      started by ``CTRL.SRST``, timed by the chip (6 slots)
+====================  ==========  =========================================================
 
-A transaction in progress when ``rst_n`` rises has no effect. After the
-reset ``STATUS.IDLE`` is 1, every control output is low and the chip
-waits for ``CTRL.RUN``. The soft reset keeps the registers and the SRAM
-contents, so the host can reload a running configuration without a chip
-reset.
+A transaction with a clock edge of ``spi_sclk`` before the rise of
+``rst_n`` has no effect, and a read returns 0. A transaction whose first
+clock follows the rise is taken. After the reset ``STATUS.IDLE`` is 1,
+every control output is low and the chip waits for ``CTRL.RUN``. The soft
+reset keeps the registers and the SRAM contents, so the host can reload a
+running configuration without a chip reset.
 
 5 Clocks
 ========
@@ -246,8 +246,9 @@ sign bit is driven after the rising edge of ``rx_clk`` and the magnitude
 bit after the falling edge, and the chip captures the sign on the falling
 edge and the magnitude on the next rising edge. The samples pass an
 8-word FIFO, so the phase of ``rx_clk`` against ``clk`` is free, but its
-frequency must stay locked to ``clk`` / 3. A slot without a sample, or a
-full FIFO, is a slip, which the chip counts and flags (``STATUS.SLIP``).
+frequency must stay locked to ``clk`` / 3. A slot without a sample is a
+slip, and so is each run of samples dropped at a full FIFO. The chip
+counts and flags each slip (``STATUS.SLIP``).
 
 6.4 Output port
 ---------------

@@ -76,11 +76,13 @@ The core divides its clock into slots of three cycles, and one sample of
 all 12 receivers is taken into the correlator in each slot. ``rx_clk``
 must be frequency locked to ``clk`` / 3. The samples pass an 8-word
 FIFO. After reset, after a soft reset and after every slip, no sample is
-taken until the FIFO holds four words. A slot that finds the FIFO empty,
-or a sample that finds it full, is a slip. A slip sets ``STATUS.SLIP`` and
-``STATUS.ALIGN``, increments ``SLIPS``, and restarts the fill to four
-words. Each slot that passes without a sample is a refill slot, and its
-products are zero.
+taken until the FIFO holds four words. A slot that finds the FIFO empty
+is a slip. Each run of consecutive samples dropped at a full FIFO is one
+slip. A slip sets ``STATUS.SLIP`` and ``STATUS.ALIGN``, increments
+``SLIPS``, and restarts the fill to four words. Each slot that passes
+without a sample is a refill slot, and its products are zero. After the
+start, ``rx_clk`` may gain one sample or lose two against ``clk`` / 3
+without a slip.
 
 The latency from a change of ``ctl_sync`` to the first sample that the
 receivers send after it is fixed while no slip occurs. It can differ by
@@ -91,12 +93,20 @@ one sample from one reset or slip to the next.
 
 The Walsh sequence has 16 steps of ``WALSH_STEP`` slots and restarts at
 every frame boundary. Receiver k follows Walsh function
-``w = WALSH_INDEX[k]``. In step s its sign is inverted when the parity of
-(w AND s) is odd. ``ctl_sync`` is high during step 0. The chip inverts
-both sign bits of receiver k's sample in slot n when that receiver's Walsh
-sign of slot n - ``WALSH_DELAY`` was inverted. The host sets
-``WALSH_DELAY`` after each reset and after each slip by checking the
-correlated-noise phase at the candidate delays.
+``w = WALSH_INDEX[k]``. In step s its sign is inverted when the parity of (w
+AND s) is odd. ``ctl_sync`` is high during step 0. The chip inverts both
+sign bits of receiver k's sample in slot n when that receiver's Walsh sign
+of slot n - ``WALSH_DELAY`` was inverted. The host sets ``WALSH_DELAY``
+after each reset and after each slip by checking the correlated-noise
+phase at the candidate delays. The chip's own share of the delay, from a
+change of ``ctl_sync`` at the pin to the slot that takes the first sample
+launched after it, is 7 slots, one more or less from one reset to the
+next, so ``WALSH_DELAY`` 0 to 15 covers a receiver latency of up to 7
+slots. Slots before frame 0 of a run count as not inverted, so with
+``BLANK_DUMPS`` = 0 frame 0 accumulates up to ``WALSH_DELAY`` slots
+demodulated with those signs. ``ctl_sync`` stays high for longer than one
+step when a frame boundary falls in step 0, so receivers count the steps
+after step 0 from its fall.
 
 3 Calibration sequence
 ======================
@@ -153,8 +163,8 @@ gains are kept.
 
 The SPI interface uses mode 0 (data sampled on the rising edge of
 ``spi_sclk`` and changed on the falling edge), most significant bit
-first. A transaction starts with ``spi_cs_n`` falling and ends with it
-rising. It starts with a command byte, whose bit 7 is the read flag and
+first. ``spi_sclk`` is high and low for at least 50 ns each. A
+transaction starts with ``spi_cs_n`` falling and ends with it rising. It starts with a command byte, whose bit 7 is the read flag and
 bits 6:0 the register address.
 
 - A write has 40 clocks: the command byte with bit 7 clear, then 32 data
@@ -198,7 +208,7 @@ Addr     Name               Access  Reset        Fields
 0x0C     ``FRAMES``         R       0x00000000   frames sent since reset
 0x0D     ``MEM_ADDR``       RW      0x00000000   [7:0] word, [11:8] memory
 0x0E     ``MEM_DATA``       RW      0x00000000   memory window data
-0x0F     ``SOLVER``         R       0x00000000   [15:0] cycles of the last completed solve
+0x0F     ``SOLVER``         R       0x00000000   [15:0] cycles of the last solve, skipped or not
 =======  =================  ======  ===========  ================================================
 
 Reads of other addresses return 0, and writes to them are ignored.
@@ -224,6 +234,9 @@ Memory field   SRAM
 10 to 15       none; reads return 0, writes are ignored
 =============  ===================================================
 
+Frame 0 of a run uses the half of the frame that the stop discarded; a
+chip or soft reset selects half 0.
+
 The window is open only while ``STATUS.IDLE`` is 1. An access while it is
 0 is ignored, a read returns 0, and ``STATUS.WINERR`` sets. The word
 field still increments.
@@ -242,23 +255,23 @@ the last solve, in the same format. The other table words are not used.
 ``rst_n`` low resets the whole chip, registers included. It must stay low
 for at least 400 ns, with ``clk`` and ``rx_clk`` running, and must rise
 while ``spi_sclk`` is low and at least 50 ns before its next rising edge.
-The first SPI transaction is accepted only after ``spi_cs_n`` has been
-high after the rise of ``rst_n``. A transaction in progress at that rise
-has no effect, and a read returns 0. ``STATUS.IDLE`` is 1 after the reset.
-The first access can be made in the first SPI cycle after ``spi_cs_n`` has
-been high for 100 ns.
+A transaction with a clock edge of ``spi_sclk`` before the rise of
+``rst_n`` has no effect, and a read returns 0. A transaction whose first
+clock follows the rise is taken. ``STATUS.IDLE`` is 1 after the reset.
 
 5.2 Soft reset
 --------------
 
 A soft reset clears capture, sequencer, correlator, accumulator, solver
-and output port, the gains included. It keeps the registers, the counters
-and the SRAM contents, and leaves ``CTRL.RUN`` cleared. It starts and
-ends at slot boundaries and lasts 6 slots (135 ns), which covers four
-``rx_clk`` periods. During it the control outputs are low, and samples are
-dropped without a slip. A frame being sent on the output port is cut at
-the next nibble boundary and ``out_frame`` falls there, while ``out_clk``
-keeps running. ``STATUS.IDLE`` is 1 after it.
+and output port, the gains included. It keeps the registers, except
+``SOLVER``, which reads 0, the counters and the SRAM contents, and leaves
+``CTRL.RUN`` cleared. It starts and ends at slot boundaries and lasts 6
+slots (135 ns), which covers four ``rx_clk`` periods. During it the
+control outputs are low, and samples are dropped without a slip. A frame
+being sent on the output port is cut at the next nibble boundary and
+``out_frame`` falls there, while ``out_clk`` keeps running. A cut frame
+is not counted in ``FRAMES`` and does not set ``STATUS.FRAME``.
+``STATUS.IDLE`` is 1 after it.
 
 5.3 Chip select
 ---------------
@@ -298,11 +311,11 @@ Word        Content
 6           [5:0] block exponent e_g of the solve that produced the gains
 7           [31:16] N_H, [15:0] N_L of the solve that produced the gains
 8           [15:0] solver cycles of this frame
-9           [31:16] slips, [15:0] overruns (as in ``SLIPS`` and ``ERRORS``)
+9           [31:16] slips, [15:0] overruns, as they stand when the header is written, after the solve
 10          ``FRAME_DUMPS`` in effect
 11          ``STEP`` in effect
 12          ``PATTERN`` in effect
-13          ``WALSH`` in effect
+13          ``WALSH``: WALSH_STEP as copied, WALSH_DELAY as at the frame's end
 14, 15      0
 16 + 2b     corrected visibility of baseline b, real part
 17 + 2b     corrected visibility of baseline b, imaginary part
@@ -323,12 +336,12 @@ Bit   Name      Set when
 ====  ========  ===================================================================
 0     SLIP      a slip occurred in this frame
 1     REFILL    a slot of this frame had no sample
-2     ALIGN     a slip has occurred since the last write to ``WALSH``
+2     ALIGN     ``STATUS.ALIGN`` was set at some time during this frame
 3     SKIP      the solve was skipped and the previous gains were used
 4     FLOOR     the gains were reset to 1 during this solve
 5     KEEP      a receiver kept its gain in an iteration (den below range)
 6     HZERO     a receiver's inverse gain was set to 0
-7     NOSOLVE   no solve has completed since reset; gains are 1
+7     NOSOLVE   no solve has completed since reset, a skipped one not counted; gains are 1
 8     STALL     the solver waited for the output port
 9     LOST      the frame before this one was lost to an overrun
 ====  ========  ===================================================================

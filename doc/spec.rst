@@ -104,12 +104,12 @@ Reset           Clears                               Release                    
 ==============  ===================================  ====================================  ============
 
 - ``rst_n`` asserts asynchronously everywhere. In the SPI domain it also
-  clears the request toggles and holding registers. The SPI side raises
-  requests only in a transaction whose first clock came after
-  ``spi_cs_n`` had been high since the release of ``rst_n``, so a
-  transaction that began in reset has no effect. A flip-flop cleared by
-  ``spi_cs_n`` alone marks whether the first clock of the transaction has
-  passed.
+  clears the request toggles and holding registers. A transaction with a
+  clock edge of ``spi_sclk`` before the rise of ``rst_n`` has no effect,
+  and a read returns 0. A transaction whose first clock follows the rise
+  is taken. A flip-flop cleared by ``spi_cs_n`` alone marks whether the
+  first clock of the transaction has passed, and requests are armed only
+  when that clock came after the rise.
 - ``CTRL.SRST`` is a pulse of 18 cycles from the register file. It starts
   in cycle 0 of a slot, so the control outputs fall at a slot boundary and
   change at most once per sample. The slot counter and the ``out_clk``
@@ -138,7 +138,8 @@ Falling-edge flip-flops capture the 24 sign bits and rising-edge
 flip-flops the 24 magnitude bits. On each rising edge the 48-bit word of
 the previous period is written into an 8-word FIFO of flip-flops with
 Gray pointers. A write that finds the FIFO full drops the word and sets
-the overflow flag carried in the next word written.
+the overflow flag carried in the next word written, so a run of
+consecutive dropped words is marked once.
 
 The read side pops one word per slot. It starts after reset and after a
 slip when the synchronized fill reaches four, and a slip occurs when a
@@ -333,18 +334,23 @@ pair term of an iteration takes 7 cycles, and each receiver's division
 runs while the next receiver's terms are summed.
 
 The cycles of one solve are given in the following table, as measured on
-the RTL. The unit-test figures were measured before commit 62e72d7, which
-gives every iteration end a second cycle for the registered floor test
-(16 cycles more in a normal solve, none in a skipped one).
+the RTL. Word 8 and ``SOLVER`` count from ``swap`` to the last frame word
+written (section 4.5). At the pins the solve is counted from the end of
+the frame's last dump to the rise of ``out_frame``, which adds the drain
+of the last dump and the start of the output port. The unit-test figures
+were measured before commit 62e72d7, which gives every iteration end a
+second cycle for the registered floor test (16 cycles more in a normal
+solve, none in a skipped one).
 
-===================================  ===========================  =========
-Case                                 Measured on                  Cycles
-===================================  ===========================  =========
-normal solve, 16 iterations          unit test of the solver      22,057
-normal solve, from the pins          testbench run workload       22,234
-skipped solve                        unit test of the solver      2,088
-limit                                                             30,000
-===================================  ===========================  =========
+=========================================  ===========================  =========
+Case                                       Measured on                  Cycles
+=========================================  ===========================  =========
+normal solve, 16 iterations                unit test of the solver      22,057
+normal solve, word 8                       testbench run workload       22,073
+normal solve, last dump to ``out_frame``   testbench run workload       22,234
+skipped solve, word 8                      testbench run workload       2,088
+limit                                                                   30,000
+=========================================  ===========================  =========
 
 The shortest frame (33 dumps at P = 4, 44 at P = 3) lasts 33,792 cycles,
 so a solve ends with a margin of about 11,700 cycles.
@@ -662,8 +668,13 @@ carries the rule and lists every narrowed trunk segment with its cell.
 
 The core ring on the top metals is fed by the 12 core supply pads. The
 rails reach the straps through Metal4 and Metal5, because stacked vias
-from Metal1 to TopMetal1 collide with the Metal5 stripes. The layers are
-given in the following table.
+from Metal1 to TopMetal1 collide with the Metal5 stripes and left whole
+rows open. The requirement puts the supply on Metal5 and the two top
+metals only, so the Metal4 straps of the table below are a miss, listed in
+``signoff/pending``. In run r36 they are 143 shapes (33.2 mm) on VDD and
+145 (33.6 mm) on VSS, which ``scripts/check_floorplan.tcl`` counts and
+holds to upright 1.2 um straps. A grid without them has not been built.
+The layers are given in the following table.
 
 ==============  =========  ===========  =========  =========================================
 Layer           Direction  Width        Pitch      Use
