@@ -92,12 +92,32 @@ set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # The scan data inputs keep their setup checks whatever scan_en is, so the
-# scan inputs reach the chain heads from rx_clk. The six clk chains start
-# at a falling-edge register beside each of rx_data[5:0], which is read
-# only in scan test, and the spi_sclk chain at spi_miso's register on
-# rx_data[7]. These paths are bounded like the other crossings. The
-# rx_clk chain's head on rx_data[6] is timed by the input delays.
-set scan_heads [get_pins {u_scan_head_*/D u_scan_head_*/SCD u_spi.spi_miso*/SCD}]
+# scan inputs on rx_data[7:0] reach the chain heads from rx_clk. The six
+# clk chains start at a falling-edge register beside each pad, which is
+# read only in scan test. These paths are bounded like the other
+# crossings. The heads are found from each pad through the buffers that
+# the flow may add, because the stitch picks them by placement.
+proc scan_input_heads {} {
+  set heads {}
+  for {set index 0} {$index < 8} {incr index} {
+    set drivers [get_pins "u_pad_rx_data_$index.u_cell/p2c"]
+    while {[llength $drivers]} {
+      set driver [lindex $drivers 0]
+      set drivers [lrange $drivers 1 end]
+      foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {[get_property $load lib_pin_name] eq "SCD" || [string match u_scan_head_* [get_full_name $cell]]} {
+          lappend heads $load
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+          lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+  }
+  return $heads
+}
+set scan_heads [scan_input_heads]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rx_data[*]}] -to $scan_heads
 set_false_path -hold -from [get_ports {rx_data[*]}] -to $scan_heads
 

@@ -73,10 +73,6 @@ for {set index 0} {$index < 6} {incr index} {
 lappend chains [concat [serpentine $rx_falling] [serpentine $rx_rising]]
 lappend chains [concat [serpentine $spi_falling] [serpentine $spi_rising]]
 
-# The constraints bound rx_data[7] to this head by name
-set spi_head [[lindex $chains 7 0] getName]
-if {![string match u_spi.spi_miso* $spi_head]} { error "spi_sclk chain starts at $spi_head, not at spi_miso's register" }
-
 # A chain never ends on the first stage of a synchronizer
 proc end_clear {chain} {
   set last [lindex $chain end]
