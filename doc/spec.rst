@@ -604,9 +604,13 @@ need that much delay for hold. The functional bound on the same path
 (7.5 ns from the 5.0 ns input delay) leaves no room for it. Each clk chain
 therefore starts at a falling-edge register at the west edge of the core,
 nearest its input pad (``u_scan_head_k``), which samples the input half a
-shift cycle after it changes. The rx_clk and spi_sclk chains already start with falling-edge
-registers. In operation these six registers capture ``rx_data[5:0]`` and
-drive only the scan inputs of the chains.
+shift cycle after it changes. The rx_clk and spi_sclk chains already
+start with falling-edge registers. In operation these six registers
+capture ``rx_data[5:0]`` and drive only the scan inputs of the chains.
+The functional constraints bound the paths from ``rx_data[7:0]`` to the
+14 pins that the stitch joins to them (D and SCD of the six registers,
+SCD of the other two heads) like a crossing, with no hold check, and find
+those pins from each pad through any buffers.
 
 8.5 Clock trees
 ---------------
@@ -671,7 +675,7 @@ rails reach the straps through Metal4 and Metal5, because stacked vias
 from Metal1 to TopMetal1 collide with the Metal5 stripes and left whole
 rows open. The requirement puts the supply on Metal5 and the two top
 metals only, so the Metal4 straps of the table below are a miss, listed in
-``signoff/pending``. In run r36 they are 143 shapes (33.2 mm) on VDD and
+``signoff/pending``. In run r37 they are 143 shapes (33.2 mm) on VDD and
 145 (33.6 mm) on VSS, which ``scripts/check_floorplan.tcl`` counts and
 holds to upright 1.2 um straps. A grid without them has not been built.
 The layers are given in the following table.
