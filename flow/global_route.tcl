@@ -74,6 +74,12 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 # carry. A margin of 0.25 ns on every endpoint would have touched 9,127.
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *CLK"]
 set_clock_uncertainty -hold 0.25 $sram_clocks
+
+# The hold repair legalizes its delay cells itself, within 500 sites and
+# 100 rows, and cells that join no group can't stay in a bank channel. In
+# r36 and r37 three delay cells on scan paths between channel_east_a's
+# registers found no site (DPL-0036), so the channels are released first.
+remove_channel_groups
 repair_timing -hold -hold_margin 0.10 -max_utilization 80
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 update_array_group
@@ -85,7 +91,6 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # Antennas and fill
 # ----------------------------------------------------------------------------
 
-remove_channel_groups
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
