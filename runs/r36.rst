@@ -32,33 +32,14 @@ delay cells:
 2 Diagnosis
 -----------
 
-The only change to the inputs of the placement stages was the rx_data
-bound in ``constraints/func.sdc``. It had named every SCD pin, and in
-this commit it named the six ``u_scan_head`` registers' D and SCD pins
-and the SCD pin of the spi_sclk chain's head. The head of the rx_clk
-chain, whose SCD pin the stitch joins to ``rx_data[6]``, was left to the
-input delays, so its path gained a hold check. On the scan-hold database
-of this run that path already held three delay cells (``hold11738``,
-``hold13340``, ``hold13528``) between the pad and
-``u_capture.sign_capture[10]``, and the repair after global routing
-added more. The three cells that failed were not traced to their net,
-since the stage wrote no database.
+The first diagnosis blamed the rx_data bound in ``constraints/func.sdc``,
+which in this commit left the rx_clk chain's head to the input delays,
+and commit fbd6c90 bounds that head again. Run r37 of fbd6c90 stopped at
+the same place with the same figures, so that diagnosis was wrong. The
+three delay cells sit on scan paths between registers of the bank
+channel ``channel_east_a`` (``runs/r37.rst``).
 
-3 Fix
------
-
-Commit fbd6c90 bounds the paths from ``rx_data[7:0]`` to the 14 pins
-that the stitch joins to them, the rx_clk chain's head included, so
-that they are timed as in r35. The constraints find those pins from
-each pad through the buffers and delay cells that the flow may add,
-since the stitch picks the rx_clk and spi_sclk heads by placement. On
-this run's scan-hold database the search returns the 14 pins, among
-them ``u_capture.sign_capture[10]$_DFF_NN0_/SCD`` behind its delay
-cells, and the early checks pass on a placed database of the same
-netlist (sdc 24 of 24, constrained 19 of 19). Run r37 repeats the whole
-run on that commit.
-
-4 Not checked
+3 Not checked
 -------------
 
 The stages after global routing, sign-off and the views did not run.

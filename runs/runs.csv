@@ -36,3 +36,4 @@ r33,072788a (3edea74 from detailed routing),whole sign-off (PASS; project script
 r34,d594ddd,whole sign-off from an empty build folder (PASS; project scripts fail: 103 trunk stubs; current density 1.058 at a cell-pin finger as a tool item),+0.151,0,+0.041 (scan) +0.091 (func),0,0,1176865
 r35,d42e431 (release-1.1),whole sign-off and views from an empty build folder (PASS; project scripts: 103 trunk stubs fail; current density passes at 0.676),+0.151,0,+0.041 (scan) +0.091 (func),0,0,1176865
 r36,f968c99,global routing (stopped: DPL-0036 on three hold delay cells),-0.367 (before repair),-7.284,-0.043 (before repair),0,,
+r37,fbd6c90,global routing (stopped: DPL-0036 inside the hold repair on three delay cells in channel_east_a),-0.367 (before repair),-7.284,-0.043 (before repair),0,,
