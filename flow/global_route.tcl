@@ -75,22 +75,26 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *CLK"]
 set_clock_uncertainty -hold 0.25 $sram_clocks
 
-# The hold repair legalizes its delay cells itself, within 500 sites and
-# 100 rows, and cells that join no group can't stay in a bank channel. In
-# r36 and r37 three delay cells on scan paths between channel_east_a's
-# registers found no site (DPL-0036), so the channels are released first.
-remove_channel_groups
+# On routed estimates the hold repair routes and legalizes every delay
+# cell on its own, within 500 sites and 100 rows. Delay cells between two
+# registers of a bank channel then found no site (DPL-0036 in r36 and
+# r37), and with the channels released the legalization moved cells up to
+# 189 um and left -5.27 ns of setup (r38). On placement estimates the
+# repair places nothing itself: the delay cells join the channels that
+# they serve, are legalized with the wide window, and the whole design is
+# routed again.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.10 -max_utilization 80
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 update_array_group
-global_route -start_incremental
 detailed_placement -max_displacement $::legal_window
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair_timing.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Antennas and fill
 # ----------------------------------------------------------------------------
 
+remove_channel_groups
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
