@@ -37,3 +37,5 @@ r34,d594ddd,whole sign-off from an empty build folder (PASS; project scripts fai
 r35,d42e431 (release-1.1),whole sign-off and views from an empty build folder (PASS; project scripts: 103 trunk stubs fail; current density passes at 0.676),+0.151,0,+0.041 (scan) +0.091 (func),0,0,1176865
 r36,f968c99,global routing (stopped: DPL-0036 on three hold delay cells),-0.367 (before repair),-7.284,-0.043 (before repair),0,,
 r37,fbd6c90,global routing (stopped: DPL-0036 inside the hold repair on three delay cells in channel_east_a),-0.367 (before repair),-7.284,-0.043 (before repair),0,,
+r38,41c2645 (from r37 scan-hold),global routing done then stopped in detailed routing (setup -5.272 after the hold repair moved cells up to 189 um),-5.272,-41.420,+0.082,0,,
+r39,5dd0288 draft (from r37 scan-hold),global routing (crash: signal 11 in the router callback after a hold repair on placement estimates),,,,,,
