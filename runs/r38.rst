@@ -12,7 +12,7 @@ r37's build folder was continued at 13:10 on commit 41c2645, which
 releases the bank channel groups before the hold repair. The stage inputs
 up to the scan-hold database are the same as in fbd6c90, so only the
 global-routing stage and those after it ran again. The hold repair found
-no failure, but it ran on the routed estimates for 45 minutes, routing
+no failure, but it ran on the routed estimates for about 40 minutes, routing
 and legalizing after every delay cell, and the legalization moved cells
 up to 189 um. The stage ended with:
 
