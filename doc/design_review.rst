@@ -140,16 +140,16 @@ R40    S    After a slip, a WALSH write 10,000 cycles    The sequencer records S
             before the frame's last dump, so that frame  SLIP and REFILL, and the frame's ALIGN is its
             read valid although its first samples were   OR.
             demodulated before the realignment.
-R41    M    The hand-off SPEF and Liberty of every       Each corner's SPEF is sign-off's own for that   make views, r37
+R41    M    The hand-off SPEF and Liberty of every       Each corner's SPEF is sign-off's own for that   make views
             corner came from one nominal extraction, so  corner, and each Liberty model is written from
             the slow model was faster and the fast       it in a session of its own.
             model slower than the signed-off chip.
-R42    M    The rx_data crossing entry had no to and no  The entry is held to func mode and              crossings, r37
+R42    M    The rx_data crossing entry had no to and no  The entry is held to func mode and              crossings (placed)  
             modes, so an unsynchronized use of a         u_scan_head_*, and the bound to the 14 pins
             receiver pin in the clk domain would pass,   that the stitch joins to rx_data[7:0].
             and the rx_data bound reached every SCD
             pin.
-R43    M    The skew check read the kit's newer          The clock-tree script reads the platform's      clock-tree script, r37
+R43    M    The skew check read the kit's newer          The clock-tree script reads the platform's      clock-tree script
             standard-cell Liberty, while synthesis, the  Liberty.
             flow and sign-off read the platform's.
 R44    S    The grid carries supply straps on Metal4,    None in the layout: the straps are listed as a  floorplan check, r37

@@ -324,8 +324,9 @@ returned every bit (run r35).
 
 The views that are delivered with the chip are given in the following
 table. Each is written from the final database of the run it belongs
-to, and the Liberty models and SPEF files are written one corner per
-session.
+to. The SPEF of each corner is the one that sign-off extracted and timed
+that corner with, and each Liberty model is written from it in a session
+of its own.
 
 =================================  ===========================================================
 View                               Content
@@ -335,7 +336,7 @@ View                               Content
 ``erlcorr_{slow,typ,fast}.lib``    timing model of the chip at each corner
 ``erlcorr.v``                      netlist without fill, decap, tap and antenna cells
 ``erlcorr_physical.v``             netlist with every cell and supply connection
-``erlcorr_{slow,typ,fast}.spef``   extracted parasitics at each corner
+``erlcorr_{slow,typ,fast}.spef``   sign-off's extracted parasitics at each corner
 ``erlcorr_func.sdc``               functional constraints resolved to the netlist
 ``erlcorr_scan.sdc``               scan-test constraints resolved to the netlist
 ``bonding_list.csv``               edge, site, instance, signal, pad cell and bond-pad centre
@@ -349,13 +350,15 @@ View                               Content
 9 Known limitations
 ===================
 
-Release 1.1 (run r35) passes every check of the sign-off command. It is
-not signed off as a whole, because the trunk-width target below is
-missed. The items below are open in the project's own checks of that
-run, each with its figure.
+Release 1.2 (run r40) @@INTEG_VERDICT It is not signed off as a whole,
+because the two targets below are missed. The items below are open in
+the project's own checks of that run, each with its figure.
 
-- On 103 Metal2 stubs the clock trunks' double-width rule narrows to the
-  default width beyond the pins' cells.
-- The skew of ``clk`` is 0.593 ns against 0.6 ns.
+- On @@TRUNK Metal2 stubs the clock trunks' double-width rule narrows to
+  the default width beyond the pins' cells.
+- The supply grid has Metal4 straps (143 shapes, 33.2 mm, on VDD and
+  145, 33.6 mm, on VSS), where the requirement allows the supply only on
+  Metal5 and the two top metals.
+- The skew of ``clk`` is @@SKEW ns against 0.6 ns.
 - The IOVDD power and the SRAM and pad shares of the power are
   estimates (section 3.2).

@@ -675,10 +675,11 @@ rails reach the straps through Metal4 and Metal5, because stacked vias
 from Metal1 to TopMetal1 collide with the Metal5 stripes and left whole
 rows open. The requirement puts the supply on Metal5 and the two top
 metals only, so the Metal4 straps of the table below are a miss, listed in
-``signoff/pending``. In run r37 they are 143 shapes (33.2 mm) on VDD and
-145 (33.6 mm) on VSS, which ``scripts/check_floorplan.tcl`` counts and
-holds to upright 1.2 um straps. A grid without them has not been built.
-The layers are given in the following table.
+``signoff/pending``. In the power-grid database of run r37 they are 143
+shapes (33.2 mm) on VDD and 145 (33.6 mm) on VSS, which
+``scripts/check_floorplan.tcl`` counts and holds to upright 1.2 um straps.
+A grid without them has not been built. The layers are given in the
+following table.
 
 ==============  =========  ===========  =========  =========================================
 Layer           Direction  Width        Pitch      Use

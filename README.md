@@ -40,6 +40,20 @@ rails carry the current that they carry in the layout. Every supply wire
 and via is within 0.676 of 60% of the LEF limit, and the worst Metal1 rail
 reads 0.496 (design specification, section 9).
 
+The commits after release 1.1, f968c99 to 5dd0288, record the frame
+flag ALIGN over the whole frame (release 1.1 lets a frame read valid
+when `WALSH` is written inside it after a slip), write each corner's
+hand-off SPEF and Liberty from sign-off's own parasitics (release 1.1's
+came from one nominal extraction), hold the rx_data crossing entry to
+func mode and the six clk scan input registers, read the platform's
+Liberty in the clock-tree check, hold the supply layers in the floorplan
+check, and run the global-routing stage's hold repair on placement
+estimates. Their layout is not signed off. Runs r36 to r39 stopped in or
+after global routing (`runs/r36.rst` to `runs/r38.rst`), and run r40,
+which continues r37's build folder on 5dd0288, had not reached sign-off
+when this status was written, so no figure of the table comes from
+these commits.
+
 Release 1.0 (commit fc2be62, tagged `release-1.0`, run r27,
 `runs/r27.rst`) ended `SIGNOFF FAIL` and is not signed off. Setup missed
 by 0.275 ns at the slow corner on 373 endpoints, scan-mode hold by
@@ -50,7 +64,7 @@ routing, drc, lvs and parasitics checks failed on stale rows of
 `signoff/pending`, and its record check on figures that had moved.
 
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
-from a report, a review or a failing test. Three were made. At a9b5f40,
+from a report, a review or a failing test. Four were made. At a9b5f40,
 because run r24 missed setup at the slow corner by 1.330 ns on 57
 endpoints, all in the gain solver, the dot-product unit forms its
 products as Booth rows in carry-save form and adds them in a stage of
@@ -68,8 +82,12 @@ cycle more, so the solve takes 22,234 cycles; the frame contents are
 unchanged. In the same commit, because the write address shared by all
 eight accumulator banks missed the banks' input slew limit on banks 0
 and 1 in r27, each pair of banks gets its own copy of the write address
-register. Other commits after the freeze change the testbench, the flow,
-the constraints and the sign-off configuration only.
+register. At f968c99, because the testbench's walsh run failed on a frame
+that held samples taken after a slip and before the host rewrote
+`WALSH` (frame 2 flags 0x000 where 0x004 is expected), the sequencer
+records `STATUS.ALIGN` over the whole frame; latency and the other frame
+words are unchanged. Other commits after the freeze change the
+testbench, the flow, the constraints and the sign-off configuration only.
 
 Targets against measured results are given in the following table. Each
 figure names its run.
@@ -78,7 +96,7 @@ figure names its run.
 |-----------------------------------------------|--------------------|-----------------------------------------|----------------------------------|
 | Sign-off, whole run                           | SIGNOFF PASS       | SIGNOFF PASS, 30 checks                 | r35, d42e431                     |
 | Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                          | r35, d42e431                     |
-| Solver cycles, 16 iterations and correction   | 30,000             | 22,234                                  | test=workload, r35               |
+| Solver cycles, 16 iterations and correction   | 30,000             | 22,073 in word 8; 22,234 from the last dump to out_frame | test=workload, r35 and ca4e7e3 |
 | Dropped samples in the workload               | 0                  | 0                                       | test=workload, r35               |
 | Mutants caught                                | 26 of 30, 14 of 20 | 29 of 30, 17 of 20                      | r35                              |
 | Line and branch coverage                      | 90%, 90%           | 99.8%, 98.6%                            | r35                              |
@@ -106,8 +124,9 @@ figure names its run.
 | Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                  | scripts/scan_flush.py, r35       |
 | Control outputs known after reset             | no X or Z          | 12 outputs known                        | scripts/reset_x.py, r35          |
 | Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r35 |
+| Supply on Metal5 and both top metals only    | as required        | **Metal4 straps**: 143 shapes (33.2 mm) on VDD, 145 (33.6 mm) on VSS | scripts/check_floorplan.tcl, r37 power grid |
 | Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r35    |
-| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 13 min 44 s, 8 threads on 5 cores | .ci/run, d42e431             |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 32 min 48 s, 4 threads on 4 cores beside a layout run | .ci/run, ca4e7e3 |
 
 ## Test command
 
@@ -132,10 +151,10 @@ listed in the following table.
 |-------------------------------------------|----------------------------------------|-----------------------------------------|
 | GDS with pads, seal ring and fill         | `erlcorr.gds`                          | `make gds`, copied by `make views`      |
 | Chip LEF (outline and bond pads)          | `erlcorr.lef`                          | `make views`                            |
-| Liberty, one session per corner           | `erlcorr_{slow,typ,fast}.lib`          | `make views`                            |
+| Liberty, one session per corner           | `erlcorr_{slow,typ,fast}.lib`          | `make views`, from the corner's SPEF    |
 | Netlist without physical cells            | `erlcorr.v`                            | `make views`                            |
 | Netlist with physical cells and supplies  | `erlcorr_physical.v`                   | `make views`                            |
-| SPEF per corner                           | `erlcorr_{slow,typ,fast}.spef`         | `make views`                            |
+| SPEF per corner, sign-off's own           | `erlcorr_{slow,typ,fast}.spef`         | `make signoff`, copied by `make views`  |
 | SDC per mode                              | `erlcorr_func.sdc`, `erlcorr_scan.sdc` | `make views`                            |
 | Bonding list                              | `bonding_list.csv`                     | `make bonding-list`                     |
 | Power by rail and unit                    | `reports/power.rpt`                    | `make power-report`, after `make signoff` |
@@ -157,9 +176,16 @@ rebuilt from the committed files.
 
 ## Open items
 
-Run r35 passes sign-off. The open items, with the trunk class's figure
-and cause in `signoff/pending` and `runs/r33.rst`:
+The open items, with the figures and causes of the misses in
+`signoff/pending` and `runs/r33.rst`:
 
+- The supply grid has Metal4 straps (143 shapes, 33.2 mm, on VDD and
+  145, 33.6 mm, on VSS, counted on r37's power-grid database), where the requirement allows the supply only on
+  Metal5 and the two top metals. The rails are horizontal like Metal5 and
+  reach it through those straps, because stacks from Metal1 to TopMetal1
+  collided with the Metal5 stripes and left rows open. A grid without
+  them has not been built. `scripts/check_floorplan.tcl` holds the supply
+  to the listed layers.
 - The router narrows the trunk rule at every pin, and 103 Metal2 stubs
   stay narrow outside the pins' cells after the final stage has widened
   316 others (422 in r31). The rest have a signal route on the next
@@ -192,10 +218,16 @@ and cause in `signoff/pending` and `runs/r33.rst`:
   runs that reach them and through soft and chip resets at many cycles
   around frame boundaries; no pin differed for 15, 94 and 96. Survivor
   107 of r27 (the soft reset's clear of the frame's BLANK_DUMPS copy held
-  off) is not among the survivors since r30. The floor compare's bit 5 (25 in earlier draws) is equivalent, since a 16-bit x
+  off) was classed equivalent by the mutants check on 907b5f9. After the
+  ALIGN mend the check set it aside on ca4e7e3 and reported it as a
+  survivor on 56a0044. The frame's BLANK_DUMPS copy is read only while a
+  run is active, and every run start loads it again, so no pin should
+  differ; this rests on reading the RTL, not on a pin-by-pin trace. The floor compare's bit 5 (25 in earlier draws) is equivalent, since a 16-bit x
   is at most 63 exactly when bit 15 is set or bits 14 to 6 are clear.
-- Earlier runs: r34 (`runs/r34.rst`) was the first whole run of one
-  commit from an empty build folder; r33 (`runs/r33.rst`) added the trunk widening and
+- Earlier runs: r36 to r39 (`runs/r36.rst` to `runs/r38.rst`) stopped
+  in or after global routing on the hold repair's legalization; r35
+  (`runs/r35.rst`) built release 1.1; r34 (`runs/r34.rst`) was the first
+  whole run of one commit from an empty build folder; r33 (`runs/r33.rst`) added the trunk widening and
   traced the current-density figure; r28 to r31 (`runs/r28.rst`) closed setup, scan hold and
   the electrical limits; r27 (`runs/r27.rst`) built release 1.0; r24
   (`runs/r24.rst`) was the last whole sign-off with clean routing before
