@@ -350,15 +350,21 @@ View                               Content
 9 Known limitations
 ===================
 
-Release 1.2 (run r40) @@INTEG_VERDICT It is not signed off as a whole,
-because the two targets below are missed. The items below are open in
-the project's own checks of that run, each with its figure.
+Release 1.1 (run r35) passes every check of the sign-off command. It is
+not signed off as a whole, because the targets below are missed. The
+items below are open in the project's own checks of that run, each with
+its figure.
 
-- On @@TRUNK Metal2 stubs the clock trunks' double-width rule narrows to
-  the default width beyond the pins' cells.
+- On 103 Metal2 stubs the clock trunks' double-width rule narrows to the
+  default width beyond the pins' cells.
 - The supply grid has Metal4 straps (143 shapes, 33.2 mm, on VDD and
   145, 33.6 mm, on VSS), where the requirement allows the supply only on
   Metal5 and the two top metals.
-- The skew of ``clk`` is @@SKEW ns against 0.6 ns.
+- The skew of ``clk`` is 0.593 ns against 0.6 ns.
 - The IOVDD power and the SRAM and pad shares of the power are
   estimates (section 3.2).
+- Release 1.1's frames can read valid after a slip when ``WALSH`` is
+  written inside the frame, and its SPEF and Liberty views come from one
+  nominal extraction for every corner. The commits after it mend both
+  (sections 6.2 of the interface specification and 8 above), and their
+  layout is not yet signed off.
