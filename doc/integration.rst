@@ -366,5 +366,5 @@ its figure.
 - Release 1.1's frames can read valid after a slip when ``WALSH`` is
   written inside the frame, and its SPEF and Liberty views come from one
   nominal extraction for every corner. The commits after it mend both
-  (sections 6.2 of the interface specification and 8 above), and their
+  (interface specification, section 6.2, and section 8 above), and their
   layout is not yet signed off.
