@@ -39,3 +39,4 @@ r36,f968c99,global routing (stopped: DPL-0036 on three hold delay cells),-0.367 
 r37,fbd6c90,global routing (stopped: DPL-0036 inside the hold repair on three delay cells in channel_east_a),-0.367 (before repair),-7.284,-0.043 (before repair),0,,
 r38,41c2645 (from r37 scan-hold),global routing done then stopped in detailed routing (setup -5.272 after the hold repair moved cells up to 189 um),-5.272,-41.420,+0.082,0,,
 r39,5dd0288 draft (from r37 scan-hold),global routing (crash: signal 11 in the router callback after a hold repair on placement estimates),,,,,,
+r40,5dd0288 (from r37 scan-hold),detailed routing (stopped in its second antenna round by the session end; global routing -0.020 ns setup and no overflow),-0.020 (global routing),-0.020,-0.061 (global routing),0,,
