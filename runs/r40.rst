@@ -46,9 +46,9 @@ again after their repair and then found 21 antenna nets.
 3 Not finished
 --------------
 
-The run was stopped at 16:45 in the second antenna round of detailed
-routing, when the session's time did not leave room for the ECO stage,
-the GDS, sign-off and the views. The ECO, sign-off, the project's checks,
+The run was still in the second antenna round of detailed routing at
+16:45, with too little time left for the ECO stage, the GDS, sign-off
+and the views, and it was stopped there. The ECO, sign-off, the project's checks,
 the views and the comparisons that the hand-off change needs (one net's
 capacitance in the delivered SPEF against sign-off's) and the clock skew
 on the platform's Liberty were not run on this layout.
