@@ -40,3 +40,4 @@ r37,fbd6c90,global routing (stopped: DPL-0036 inside the hold repair on three de
 r38,41c2645 (from r37 scan-hold),global routing done then stopped in detailed routing (setup -5.272 after the hold repair moved cells up to 189 um),-5.272,-41.420,+0.082,0,,
 r39,5dd0288 draft (from r37 scan-hold),global routing (crash: signal 11 in the router callback after a hold repair on placement estimates),,,,,,
 r40,5dd0288 (from r37 scan-hold),detailed routing (stopped in its second antenna round by the session end; global routing -0.020 ns setup and no overflow),-0.020 (global routing),-0.020,-0.061 (global routing),0,,
+r41,3dbf08c,ECO stage (stopped: its incremental global routing stayed in congestion rounds around 592 hold delay cells; detailed routing 0 violations),+0.199 (extracted before the ECO),0,-0.027 (extracted before the ECO),0 (global routing),0 (detailed routing),

@@ -49,10 +49,13 @@ func mode and the six clk scan input registers, read the platform's
 Liberty in the clock-tree check, hold the supply layers in the floorplan
 check, and run the global-routing stage's hold repair on placement
 estimates. Their layout is not signed off. Runs r36 to r39 stopped in or
-after global routing (`runs/r36.rst` to `runs/r38.rst`), and run r40,
-which continues r37's build folder on 5dd0288, had not reached sign-off
-when this status was written, so no figure of the table comes from
-these commits.
+after global routing (`runs/r36.rst` to `runs/r38.rst`), and r40
+(`runs/r40.rst`) did not finish detailed routing. Run r41
+(`runs/r41.rst`), a clean clone of 3dbf08c with an empty build folder,
+routed with 0 violations and was stopped in the ECO stage, whose
+incremental global routing was still in congestion rounds after more
+than 90 minutes around 592 new hold delay cells. No figure of the table comes
+from these commits.
 
 Release 1.0 (commit fc2be62, tagged `release-1.0`, run r27,
 `runs/r27.rst`) ended `SIGNOFF FAIL` and is not signed off. Setup missed
@@ -224,7 +227,17 @@ The open items, with the figures and causes of the misses in
   run is active, and every run start loads it again, so no pin should
   differ; this rests on reading the RTL, not on a pin-by-pin trace. The floor compare's bit 5 (25 in earlier draws) is equivalent, since a 16-bit x
   is at most 63 exactly when bit 15 is set or bits 14 to 6 are clear.
-- Earlier runs: r36 to r39 (`runs/r36.rst` to `runs/r38.rst`) stopped
+- The layout of the commits after release 1.1 is open. In r41, 726
+  endpoints were under the ECO's hold margin of 0.10 ns on extraction
+  (worst -0.027 ns at the fast corner), 720 of them shadow registers of
+  the correlator cells and lanes. In the worst path the shadow
+  register's gated clock comes 0.25 ns after the launching register's
+  clock. Placement estimates,
+  on which the global-routing stage repairs hold, read these paths up to
+  0.164 ns better, so the ECO added 592 delay cells, and its incremental
+  global routing did not end in 90 minutes (`runs/r41.rst`).
+- Earlier runs: r40 (`runs/r40.rst`) did not finish detailed routing;
+  r36 to r39 (`runs/r36.rst` to `runs/r38.rst`) stopped
   in or after global routing on the hold repair's legalization; r35
   (`runs/r35.rst`) built release 1.1; r34 (`runs/r34.rst`) was the first
   whole run of one commit from an empty build folder; r33 (`runs/r33.rst`) added the trunk widening and
