@@ -98,14 +98,34 @@ this layout.
 -----------
 
 The shadow paths need their hold met before detailed routing, where a
-delay cell costs no incremental routing. Two points of the flow bear on
-them, and neither was changed in this run. The balance in
-``flow/cts.tcl`` brings each gated branch to the median arrival of its
-clock's other registers, and in the worst path above the ring register's
-leaf is reached at 1.160 ns and the shadow register's gated branch at
-1.412 ns. The hold repair of the global-routing stage reads these paths
-on placement estimates, which put them up to 0.164 ns above extraction.
-The stage's own closing figure, on the global routes, was -0.061 ns.
+delay cell costs no incremental routing. The worst path's clock arrivals
+at the fast corner, on placement estimates and on the ECO's extraction of
+the same routed database, are given in the following table.
+
+======================================================  ==========  ==========
+Clock pin or stage                                      Estimate    Extracted
+======================================================  ==========  ==========
+ring register ``ring_imag[20]``, CLK arrival            1.226 ns    1.160 ns
+first balance buffer ``clock_balance_1111094``, delay   0.064 ns    0.128 ns
+clock gate output, GCLK arrival                         1.161 ns    1.218 ns
+shadow register ``shadow_imag[33]``, CLK arrival        1.352 ns    1.412 ns
+======================================================  ==========  ==========
+
+The gap between the two clock pins grows from 0.126 to 0.252 ns. The
+ring register's clock, through 17 clock buffers, extracts
+0.066 ns faster than its estimate, and the gated branch starts with a
+chain of ``sg13g2_buf_2`` balance buffers from ``clkbuf_leaf_9_clk_in``,
+whose first stage takes twice its estimate.
+The balance in ``flow/cts.tcl`` and the hold repair of the
+global-routing stage both work on these estimates. A probe in a scratch
+copy gave each clock gate's branch the mean arrival of its own unit's
+other registers as target, in place of the clock's median. It added more
+balance buffers than before (166 against 152 in the first round), so on
+the estimates those registers arrive after the median. It cannot mend
+the paths and was dropped. The clock wires' estimates, or a
+hold repair on the global routes ahead of detailed routing, are the
+next changes to judge at global routing.
+
 The figures of the run are given in the following
 table against r40 and r35, whose record gives no stage figures before
 sign-off.
