@@ -129,7 +129,7 @@ figure names its run.
 | Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r35 |
 | Supply on Metal5 and both top metals only    | as required        | **Metal4 straps**: 143 shapes (33.2 mm) on VDD, 145 (33.6 mm) on VSS | scripts/check_floorplan.tcl, r37 power grid |
 | Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r35    |
-| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 32 min 48 s, 4 threads on 4 cores beside a layout run | .ci/run, ca4e7e3 |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 24 min 29 s, 8 threads        | .ci/run, f751c82                 |
 
 ## Test command
 
