@@ -75,6 +75,40 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *CLK"]
 set_clock_uncertainty -hold 0.25 $sram_clocks
 
+# Placement estimates read the hold of the shadow registers behind the
+# array's clock gates up to 0.28 ns better than extraction, and the global
+# routes within 0.09 ns, because the estimates miss part of the gated
+# branches' clock wire (r41). A register whose hold reads worse on the
+# global routes than on the estimates gets the difference as extra hold
+# uncertainty at its clock pin, for this repair alone.
+estimate_parasitics -global_routing
+set routed_slack {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.20] {
+  lappend routed_slack [get_property $path endpoint] [get_property $path slack]
+}
+estimate_parasitics -placement
+set hold_gaps {}
+foreach {pin slack} $routed_slack {
+  set cell [lindex [get_cells -quiet -of_objects $pin] 0]
+  if {$cell eq "" || [string match RM_* [get_property $cell ref_name]] ||
+      [string match *gcp* [get_property $cell ref_name]]} continue
+  set clock_pin [lindex [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"] 0]
+  if {$clock_pin eq ""} continue
+  set gap [expr {[get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack] - $slack}]
+  set name [get_full_name $clock_pin]
+  if {$gap > 0 && (![dict exists $hold_gaps $name] || [lindex [dict get $hold_gaps $name] 1] < $gap)} {
+    dict set hold_gaps $name [list $clock_pin $gap]
+  }
+}
+set gap_pins {}
+dict for {name entry} $hold_gaps {
+  lassign $entry pin gap
+  lappend gap_pins $pin
+  set_clock_uncertainty -hold [expr {0.05 + $gap}] $pin
+}
+puts [format "GRT registers with hold uncertainty from the global routes %d, largest %.3f ns" \
+  [llength $gap_pins] [lindex [lsort -real [list 0 {*}[lmap entry [dict values $hold_gaps] {lindex $entry 1}]]] end]]
+
 # On routed estimates the hold repair routes and legalizes every delay
 # cell on its own, within 500 sites and 100 rows. Delay cells between two
 # registers of a bank channel then found no site (DPL-0036 in r36 and
@@ -85,6 +119,10 @@ set_clock_uncertainty -hold 0.25 $sram_clocks
 # routed again.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.10 -max_utilization 80
+
+# Sign-off's uncertainty again for the reports
+unset_clock_uncertainty -hold $sram_clocks
+if {[llength $gap_pins]} { unset_clock_uncertainty -hold $gap_pins }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 update_array_group
 detailed_placement -max_displacement $::legal_window
