@@ -128,6 +128,21 @@ update_array_group
 detailed_placement -max_displacement $::legal_window
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair_timing.rpt -verbose
 
+# The delay cells join the array's full rows, and the legalization that
+# makes room for them spreads the ring adders, whose nets gain up to
+# 0.01 pF each: the worst setup on the global routes went from -0.020 to
+# -0.508 ns (r42). Setup is repaired once more on the new routes, keeping
+# every delay cell, and the changed cells are legalized and routed again.
+estimate_parasitics -global_routing
+puts [format "GRT after hold repair wns %.3f tns %.3f hold %.3f" [worst_slack -max -corner slow] \
+  [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -skip_buffer_removal
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+update_array_group
+detailed_placement -max_displacement $::legal_window
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair_setup.rpt -verbose
+
 # ----------------------------------------------------------------------------
 # Antennas and fill
 # ----------------------------------------------------------------------------
