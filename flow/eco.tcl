@@ -213,8 +213,28 @@ if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 
 # The estimates on changed nets read hold 0.06 ns better than extraction,
-# and a 0.05 ns margin left six array scan inputs at -0.010 ns (r26)
-repair_timing -hold -hold_margin 0.10 -max_utilization 85
+# and a 0.05 ns margin left six array scan inputs at -0.010 ns (r26). A
+# margin of 0.10 ns on every endpoint took in 726 endpoints, most of them
+# between 0 and 0.10 ns, where sign-off passes them as they are, and the
+# incremental routing of their 592 delay cells did not end (r41). A
+# register with an endpoint under 0.05 ns gets 0.05 ns more hold
+# uncertainty at its clock pin, so the repair takes it to 0.10 ns and
+# leaves the endpoints above 0.05 ns alone.
+set short_ends [lmap path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.05] {
+  get_property $path endpoint
+}]
+set short_pins {}
+foreach end $short_ends {
+  set cell [lindex [get_cells -quiet -of_objects $end] 0]
+  if {$cell eq "" || [string match RM_* [get_property $cell ref_name]]} continue
+  set clock_pin [lindex [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"] 0]
+  if {$clock_pin eq "" || [lsearch -exact $short_pins $clock_pin] >= 0} continue
+  lappend short_pins $clock_pin
+  set_clock_uncertainty -hold 0.10 $clock_pin
+}
+puts "ECO registers under 0.05 ns of hold [llength $short_pins]"
+repair_timing -hold -hold_margin 0.05 -max_utilization 85
+if {[llength $short_pins]} { unset_clock_uncertainty -hold $short_pins }
 
 # A cell sized up in place overlaps its neighbour until it is legalized,
 # so resized cells stay movable with the new ones

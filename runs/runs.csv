@@ -41,3 +41,4 @@ r38,41c2645 (from r37 scan-hold),global routing done then stopped in detailed ro
 r39,5dd0288 draft (from r37 scan-hold),global routing (crash: signal 11 in the router callback after a hold repair on placement estimates),,,,,,
 r40,5dd0288 (from r37 scan-hold),detailed routing (stopped in its second antenna round by the session end; global routing -0.020 ns setup and no overflow),-0.020 (global routing),-0.020,-0.061 (global routing),0,,
 r41,3dbf08c,ECO stage (stopped: its incremental global routing stayed in congestion rounds around 592 hold delay cells; detailed routing 0 violations),+0.199 (extracted before the ECO),0,-0.027 (extracted before the ECO),0 (global routing),0 (detailed routing),
+r42,c8cde0d (from r41 scan-hold),global routing (stopped before detailed routing: setup -0.508 ns on the global routes after 805 hold delay cells),-0.508 (global routing),-0.569,+0.047 (global routing),0,,
