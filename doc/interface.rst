@@ -85,8 +85,10 @@ start, ``rx_clk`` may gain one sample or lose two against ``clk`` / 3
 without a slip.
 
 The latency from a change of ``ctl_sync`` to the first sample that the
-receivers send after it is fixed while no slip occurs. It can differ by
-one sample from one reset or slip to the next.
+receivers send after it is fixed while no slip occurs and the phase of
+``rx_clk`` against ``clk`` holds. Each sample that ``rx_clk`` gains or
+loses after the start moves it by one sample. It can differ by one
+sample from one reset or slip to the next.
 
 2.3 Walsh demodulation
 ----------------------
