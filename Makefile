@@ -241,9 +241,12 @@ views: $(STAGES)/final.odb $(STAGES)/final.gds bonding-list power-report
 # ----------------------------------------------------------------------------
 
 # The project's checks run whatever the command's verdict, and the target
-# fails if either does
+# fails if either does. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv after a change that moves them.
+SIGNOFF_FLAGS ?=
+
 signoff: $(STAGES)/final.odb $(STAGES)/final.gds power-sources
-	signoff run signoff/erlcorr.toml -j $(THREADS); verdict=$$?; \
+	signoff run signoff/erlcorr.toml -j $(THREADS) $(SIGNOFF_FLAGS); verdict=$$?; \
 	$(MAKE) -k checks; checks=$$?; \
 	exit $$(( verdict != 0 || checks != 0 ))
 

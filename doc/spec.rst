@@ -830,13 +830,16 @@ Database               Script                      Work
                                                    on propagated clocks
 ``7_2_scan_hold.odb``  ``flow/scan_hold.tcl``      hold repair with the scan-mode constraints and
                                                    a margin on rx_data into the rx_clk registers
-``8_1_global_route``   ``flow/global_route.tcl``   tracks, global routing, repair, antenna diodes,
-                                                   decap and fill cells (``flow/decap.tcl``)
+``8_1_global_route``   ``flow/global_route.tcl``   tracks, global routing, repair, hold repair with
+                                                   the global routes' hold gaps, setup repair again,
+                                                   antenna diodes, decap and fill cells
+                                                   (``flow/decap.tcl``)
 ``8_2_detail_route``   ``flow/detail_route.tcl``   detailed routing, antenna check
 ``9_eco.odb``          ``flow/eco.tcl``            extracted timing, a driver copy beside far clock
                                                    sinks, constant nets split, last repair,
                                                    incremental routing of the changed nets and of
                                                    every clock trunk, scan-mode hold report
+``9_1_eco_scan``       ``flow/eco_scan.tcl``       the same ECO with the scan-mode constraints
 ``9_2_trunk_width``    ``flow/trunk_width.py``     trunk stubs outside their pins' cells widened
                                                    to the rule where the spacing is free
 ``final.odb``          ``flow/final.tcl``          final database, DEF and netlist
@@ -855,6 +858,14 @@ The routing tracks of Metal1 to Metal5 are laid on the cells' pin grid
 searches up to 1,000 um across and 600 um up for a site, because the
 default window is shorter than a bank row. The bank channel regions end
 before antenna repair, whose diodes are legalized inside the command.
+Placement estimates read the hold of the registers behind the clock
+gates up to 0.28 ns better than extraction, and the global routes within
+0.09 ns (run r41). The global-routing stage therefore gives each register
+whose hold reads worse on the global routes than on the estimates the
+difference as extra hold uncertainty at its clock pin, for its hold
+repair alone, and repairs setup once more on the new routes after it.
+The ECO stage repairs hold only at registers with an endpoint under
+0.05 ns, to 0.10 ns.
 In the ECO stage, nets that exceed the fanout limit of 8 only through
 antenna diodes are held out of the electrical repair, because sign-off
 does not count diodes as fanout and buffers on such nets cost 0.4 ns of
