@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC      := constraints/func.sdc constraints/scan.sdc constraints/crossings.sdc
 VIEWS    := flow/views.tcl
 
-.PHONY: ci bench mutants coverage views signoff all synth floorplan scan pdn place stitch detail repair cts scan-hold groute droute eco eco-scan final gds signoff-early \
+.PHONY: ci bench mutants coverage views signoff all synth floorplan scan pdn place stitch detail repair cts scan-hold groute droute eco eco-scan clock-fanout final gds signoff-early \
         check-floorplan check-floorplan-bad ci-flow image clean FORCE
 .DELETE_ON_ERROR:
 
@@ -61,8 +61,10 @@ $(STAMPS)/eco.sum: $(STAGES)/8_2_detail_route.odb FORCE
 	$(call stamp,$(STAGES)/8_2_detail_route.odb flow/eco.tcl flow/decap.tcl $(VIEWS) $(SDC))
 $(STAMPS)/eco_scan.sum: $(STAGES)/9_eco.odb FORCE
 	$(call stamp,$(STAGES)/9_eco.odb flow/eco_scan.tcl flow/eco.tcl flow/decap.tcl $(VIEWS) $(SDC))
-$(STAMPS)/final.sum: $(STAGES)/9_1_eco_scan.odb FORCE
-	$(call stamp,$(STAGES)/9_1_eco_scan.odb flow/trunk_width.py flow/final.tcl $(VIEWS))
+$(STAMPS)/clock_fanout.sum: $(STAGES)/9_1_eco_scan.odb FORCE
+	$(call stamp,$(STAGES)/9_1_eco_scan.odb flow/clock_fanout.tcl flow/decap.tcl $(VIEWS))
+$(STAMPS)/final.sum: $(STAGES)/9_2_clock_fanout.odb FORCE
+	$(call stamp,$(STAGES)/9_2_clock_fanout.odb flow/trunk_width.py flow/final.tcl $(VIEWS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -97,6 +99,7 @@ groute:    $(STAGES)/8_1_global_route.odb
 droute:    $(STAGES)/8_2_detail_route.odb
 eco:       $(STAGES)/9_eco.odb
 eco-scan:  $(STAGES)/9_1_eco_scan.odb
+clock-fanout: $(STAGES)/9_2_clock_fanout.odb
 final:     $(STAGES)/final.odb
 
 $(STAGES)/2_floorplan.odb: $(STAMPS)/floorplan.sum
@@ -162,11 +165,16 @@ $(STAGES)/9_1_eco_scan.odb: $(STAMPS)/eco_scan.sum
 	  $(OPENROAD) flow/eco_scan.tcl > $(REPORTS)/9_1_eco_scan.log 2>&1 \
 	  || { tail -20 $(REPORTS)/9_1_eco_scan.log; exit 1; }
 
+$(STAGES)/9_2_clock_fanout.odb: $(STAMPS)/clock_fanout.sum
+	IN_DB=$(STAGES)/9_1_eco_scan.odb OUT_DB=$@ REPORT_DIR=$(REPORTS)/9_2_clock_fanout \
+	  $(OPENROAD) flow/clock_fanout.tcl > $(REPORTS)/9_2_clock_fanout.log 2>&1 \
+	  || { tail -20 $(REPORTS)/9_2_clock_fanout.log; exit 1; }
+
 $(STAGES)/final.odb: $(STAMPS)/final.sum
-	IN_DB=$(STAGES)/9_1_eco_scan.odb OUT_DB=$(STAGES)/9_2_trunk_width.odb \
-	  openroad -python -exit -no_init flow/trunk_width.py > $(REPORTS)/9_2_trunk_width.log 2>&1 \
-	  || { tail -20 $(REPORTS)/9_2_trunk_width.log; exit 1; }
-	IN_DB=$(STAGES)/9_2_trunk_width.odb OUT_DB=$@ OUT_DEF=$(STAGES)/final.def OUT_NETLIST=$(STAGES)/final.v \
+	IN_DB=$(STAGES)/9_2_clock_fanout.odb OUT_DB=$(STAGES)/9_3_trunk_width.odb \
+	  openroad -python -exit -no_init flow/trunk_width.py > $(REPORTS)/9_3_trunk_width.log 2>&1 \
+	  || { tail -20 $(REPORTS)/9_3_trunk_width.log; exit 1; }
+	IN_DB=$(STAGES)/9_3_trunk_width.odb OUT_DB=$@ OUT_DEF=$(STAGES)/final.def OUT_NETLIST=$(STAGES)/final.v \
 	  $(OPENROAD) flow/final.tcl > $(REPORTS)/final.log 2>&1 \
 	  || { tail -20 $(REPORTS)/final.log; exit 1; }
 $(STAGES)/final.def $(STAGES)/final.v: $(STAGES)/final.odb

@@ -840,7 +840,9 @@ Database               Script                      Work
                                                    incremental routing of the changed nets and of
                                                    every clock trunk, scan-mode hold report
 ``9_1_eco_scan``       ``flow/eco_scan.tcl``       the same ECO with the scan-mode constraints
-``9_2_trunk_width``    ``flow/trunk_width.py``     trunk stubs outside their pins' cells widened
+``9_2_clock_fanout``   ``flow/clock_fanout.tcl``   far-sink clock copies merged where their net
+                                                   exceeds a fanout of 8
+``9_3_trunk_width``    ``flow/trunk_width.py``     trunk stubs outside their pins' cells widened
                                                    to the rule where the spacing is free
 ``final.odb``          ``flow/final.tcl``          final database, DEF and netlist
 ``final.gds``          ``flow/finish_gds.py``      stream, seal ring and fill
