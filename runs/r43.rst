@@ -63,3 +63,60 @@ repair:
    ECO registers under 0.05 ns of hold 0
    [INFO RSZ-0033] No hold violations found.
    ECO changed cells 67 rerouted nets 1238
+
+Its incremental global routing ended within minutes. The ECO's detailed
+routing ended at 0 violations after 5,165, 771, 686, 28, 3 and 0, and
+antenna rounds followed on 9 and 2 nets. The stage took 53 minutes
+(02:27 to 03:20) and read on its own extraction at the end:
+
+.. code-block:: text
+
+   ECO after wns 0.103 tns 0.000 hold 0.055 hold_slow 0.202 slew 2 cap 0 fanout 105 cells 65767
+   ECO scan hold fast -0.057 slow 0.202
+
+3 Sign-off
+----------
+
+The final database, the GDS and sign-off followed. Sign-off failed on
+three checks, each a case that no earlier run had shown:
+
+.. code-block:: text
+
+   FAIL  crossings    12 of 13 items passed, 236 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: rx_data[10] (asynchronous) to u_capture.sign_capture[10] (rx_clk)
+   FAIL  electrical   7 of 19 items passed, 277 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_long_acc.u_bank_5.u_mem/A_ADDR[6] 0.7829 ns (at most 0.5952), u_long_acc.u_bank_5.u_mem/A_ADDR[7] 0.7359 ns (at most 0.5952)
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_1_1_1__21298_/X 14 (at most 8)
+   FAIL  slack        38 of 39 items passed, 283 s
+           fail hold/scan/fast_1p32V_m40C: -0.056837 ns (at least 0), scan_en to u_regs.window_wdata[17]$_SDFFE_PN0P_/SCE; 13 of 27526 endpoints miss, by 0.5915 ns in all
+
+- Scan-mode hold is repaired in the scan-hold stage on placement
+  estimates and only reported after routing. On the routed database the
+  scan enable reaches 13 registers up to 0.057 ns inside their hold
+  window at the fast corner, the ``window_wdata`` registers of the
+  register file first and ``out_data[0]`` of the output port among
+  them. The ECO reports this line (``ECO scan hold fast -0.057``)
+  and repairs func mode only. 25cab40 runs the ECO script a second time
+  with the scan constraints (``9_1_eco_scan``).
+- The two address pins of bank 5 went over the slew limit after the
+  ECO's own routing. Its bank-input step buffers such pins at the start,
+  from the first extraction. The scan pass of 25cab40 runs that step
+  again on the ECO's result.
+- The ECO gives each register more than 200 um from its clock driver a
+  copy of that driver beside it (24 here). Twelve of them copy drivers
+  of the falling-edge rx_clk tree for the rx_data sign-capture
+  registers, which stand beside their pads on three edges, and hang on
+  one net (``clknet_1_1_1__21298_``), whose fanout became 14. 863b75c
+  adds a stage that lets copies within 150 um of one another share one
+  copy of up to eight registers. On r43's ECO database it removes 8 of
+  the 12 and leaves the net at 6.
+- The crossing check read ``rx_data[10]`` as asynchronous into its
+  sign-capture register. On the same database, timing starts both of
+  that pin's paths at rx_clk with its input delays, as on the other 23
+  pins. The one difference seen is three hold delay cells between the
+  pad and the register, against two on the other pins. This is listed
+  as a tool item in ``signoff/pending`` (074324d), and
+  ``scripts/rx_capture_clock.tcl`` stands in. It holds every path from
+  the 24 pins into the capture registers to rx_clk at both delays (388
+  paths on r43), and fails on a case that times ``rx_data[10]`` against
+  ``clk``.

@@ -49,12 +49,17 @@ func mode and the six clk scan input registers, read the platform's
 Liberty in the clock-tree check, hold the supply layers in the floorplan
 check, and run the global-routing stage's hold repair on placement
 estimates. Their layout is not signed off. Runs r36 to r39 stopped in or
-after global routing (`runs/r36.rst` to `runs/r38.rst`), and r40
-(`runs/r40.rst`) did not finish detailed routing. Run r41
-(`runs/r41.rst`), a clean clone of 3dbf08c with an empty build folder,
-routed with 0 violations and was stopped in the ECO stage, whose
-incremental global routing was still in congestion rounds after more
-than 90 minutes around 592 new hold delay cells. No figure of the table comes
+after global routing (`runs/r36.rst` to `runs/r38.rst`), r40
+(`runs/r40.rst`) did not finish detailed routing, and r41
+(`runs/r41.rst`) was stopped in the ECO stage, whose incremental global
+routing did not end around 592 new hold delay cells. Since then the
+global-routing stage repairs hold with the global routes' hold gaps and
+setup once more after it (r42, r43), and the ECO repairs hold only below
+0.05 ns. Run r43 (`runs/r43.rst`) routed and signed off with `SIGNOFF
+FAIL` on scan-mode hold (-0.057 ns), two bank address slews, one clock
+net's fanout (14) and a crossing that the check misreads. The scan pass
+of the ECO, the clock-copy stage and a tool row for the crossing follow
+it, and run r44 builds them. No figure of the table comes
 from these commits.
 
 Release 1.0 (commit fc2be62, tagged `release-1.0`, run r27,
@@ -228,14 +233,14 @@ The open items, with the figures and causes of the misses in
   differ; this rests on reading the RTL, not on a pin-by-pin trace. The floor compare's bit 5 (25 in earlier draws) is equivalent, since a 16-bit x
   is at most 63 exactly when bit 15 is set or bits 14 to 6 are clear.
 - The layout of the commits after release 1.1 is open. In r41, 726
-  endpoints were under the ECO's hold margin of 0.10 ns on extraction
-  (worst -0.027 ns at the fast corner), 720 of them shadow registers of
-  the correlator cells and lanes. In the worst path the shadow
-  register's gated clock comes 0.25 ns after the launching register's
-  clock. Placement estimates,
-  on which the global-routing stage repairs hold, read these paths up to
-  0.164 ns better, so the ECO added 592 delay cells, and its incremental
-  global routing did not end in 90 minutes (`runs/r41.rst`).
+  endpoints were under the ECO's hold margin of 0.10 ns on extraction,
+  720 of them shadow registers behind the correlator's clock gates, and
+  the ECO's incremental global routing did not end around its 592 delay
+  cells (`runs/r41.rst`). With the global routes' hold gaps in the
+  global-routing stage, r43's ECO read +0.064 ns of hold and added no
+  delay cell (`runs/r43.rst`), and its sign-off failed on the items that
+  the scan pass of the ECO, the clock-copy stage and the crossing's tool
+  row address.
 - Earlier runs: r40 (`runs/r40.rst`) did not finish detailed routing;
   r36 to r39 (`runs/r36.rst` to `runs/r38.rst`) stopped
   in or after global routing on the hold repair's legalization; r35
