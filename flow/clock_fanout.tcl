@@ -80,6 +80,49 @@ foreach net [$block getNets] {
   dict set changed [$net getName] $net
 }
 
+# A driver whose registers all went to copies drives nothing and goes,
+# and a net that drove registers and now drives only repeaters or clock
+# gates is a trunk and takes the trunk rule (r43: clknet_2_3_0__21298_
+# left empty, clknet_8_143_0_clk_in_regs without the rule)
+proc is_clock_branch {inst} {
+  regexp {^sg13g2_(buf|inv)_|^sg13g2_slgcp} [[$inst getMaster] getName]
+}
+
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set empty {}
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+  set sinks 0
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    incr sinks
+    if {![[[$iterm getInst] getMaster] isBlock] && [is_clock_branch [$iterm getInst]]} { incr branches }
+  }
+  if {$sinks == 0} {
+    lappend empty $net
+  } elseif {$branches == $sinks && [$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $trunk_rule
+    dict set changed [$net getName] $net
+    incr ruled
+  }
+}
+foreach net $empty {
+  set driver [[$net getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} { odb::dbInst_destroy [$iterm getInst] }
+  }
+  odb::dbInst_destroy $driver
+  dict unset changed [$net getName]
+  odb::dbNet_destroy $net
+  dict set changed [$input getName] $input
+}
+puts "CLOCK drivers without loads removed [llength $empty], nets given the trunk rule $ruled"
+
 # Changed nets are routed afresh, trunks with their rule
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
