@@ -120,3 +120,51 @@ three checks, each a case that no earlier run had shown:
   the 24 pins into the capture registers to rx_clk at both delays (388
   paths on r43), and fails on a case that times ``rx_data[10]`` against
   ``clk``.
+
+The other checks passed, among them setup (+0.103 ns at slow), func
+hold (+0.055 ns at fast), IR drop, routing, antennas, DRC and LVS. The
+record check failed on one figure that the new layout moves:
+
+.. code-block:: text
+
+   FAIL  record       19 of 20 items passed, 0 s
+           fail excepted_endpoints: 19546, recorded as 19492 (within 0.02)
+   SIGNOFF FAIL erlcorr (not signed off): 26 passed; failed: crossings, slack, electrical, record; not applicable: lock, frozen, levels, faults
+
+4 Project checks
+----------------
+
+The current-density, bonding-list, reset and floorplan checks passed,
+with every case that must fail failing as written. Two checks failed:
+
+.. code-block:: text
+
+   FAIL trunk nets without a rule of twice the minimum width and spacing: 2 (clknet_8_143_0_clk_in_regs clknet_2_3_0__21298_)
+   FAIL trunk nets without a routed wire: 1 (clknet_2_3_0__21298_)
+   FAIL trunk nets with segments under twice the minimum width: 103 outside a pin's cell
+   FAIL scan flush: stitch log .../build/reports/5_2_scan_stitch.log not found, lengths not compared, 1 errors, lengths 1403, 1403, 1403, 1403, 1403, 1400, 483, 97
+
+- The far-sink copies took every register of ``clkbuf_2_3_0__21298_``,
+  which was left driving nothing, and left
+  ``clknet_8_143_0_clk_in_regs`` driving only buffers without the trunk
+  rule. ed99a1d removes such a driver and gives such a net the rule in
+  the clock-copy stage.
+- The scan flush compares the chain lengths with the stitch log, which
+  this build folder lacked because its stages came from r41 without
+  their logs. The flush itself shifted the eight chains.
+- The 103 narrow stubs are the listed trunk class of
+  ``signoff/pending``.
+
+The clock-tree script read, on sign-off's slow SPEF and the platform's
+Liberty:
+
+.. code-block:: text
+
+   clock      sinks  inverted  buffers  inverters others trunks   min (ns)   max (ns) skew (ns)
+   clk         8433         6     2596          6     34   1152      2.490      3.065    0.575
+   rx_clk       483        24      139          1      0     43      1.717      2.394    0.677
+   spi_sclk      97         1       23          1      0      8      1.093      1.265    0.172
+
+The worst supply current density was 0.674 of 60% of the LEF limit
+(Metal5 of VDD), with the worst Metal1 rail at 0.408. The run took
+from 00:07 (detailed routing) to 04:24 (the end of the project checks).
