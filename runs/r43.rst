@@ -151,7 +151,8 @@ with every case that must fail failing as written. Two checks failed:
   the clock-copy stage.
 - The scan flush compares the chain lengths with the stitch log, which
   this build folder lacked because its stages came from r41 without
-  their logs. The flush itself shifted the eight chains.
+  their logs. The flush itself checked every bit of the eight chains
+  with none wrong or unknown (1,419 bits on chain 0).
 - The 103 narrow stubs are the listed trunk class of
   ``signoff/pending``.
 
