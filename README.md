@@ -241,6 +241,13 @@ The open items, with the figures and causes of the misses in
   delay cell (`runs/r43.rst`), and its sign-off failed on the items that
   the scan pass of the ECO, the clock-copy stage and the crossing's tool
   row address.
+- Tool item: on r43 the crossing check reads `rx_data[10]` as
+  asynchronous into its rx_clk capture register, while timing starts
+  both of its paths at rx_clk with the pin's input delays, as on the
+  other 23 pins. It is listed in `signoff/pending` with a reason that
+  starts with 'tool:', and `scripts/rx_capture_clock.tcl` (`make
+  rx-capture-clock`, with a case that must fail) stands in and holds
+  every path from the 24 pins into the capture registers to rx_clk.
 - Earlier runs: r40 (`runs/r40.rst`) did not finish detailed routing;
   r36 to r39 (`runs/r36.rst` to `runs/r38.rst`) stopped
   in or after global routing on the hold repair's legalization; r35
