@@ -151,8 +151,10 @@ it.
 whole sign-off and then the project's own checks (`make checks`): clock
 skew, insertion delay and trunk widths, supply current density, the
 bonding list, the feed points, the scan flush, the four-state reset
-simulation and the final floorplan check, each with a case that must
-fail. `make views` writes the hand-off views into `build/views`. They are
+simulation, the rx_clk timing of the receiver pins and the final
+floorplan check, each with a case that must fail.
+`SIGNOFF_FLAGS=--record` records the run's figures in
+`runs/signoff.csv`. `make views` writes the hand-off views into `build/views`. They are
 listed in the following table.
 
 | View                                      | File                                   | Command                                 |
