@@ -156,4 +156,18 @@ R44    S    The grid carries supply straps on Metal4,    None in the layout: the
             where the requirement allows only Metal5     miss in signoff/pending, and the floorplan
             and the top metals, and no document listed   check holds the supply to the listed layers.
             the deviation.
+R45    M    Placement estimates read the hold of the     The global-routing stage gives each register    ECO stage, r43
+            shadow registers behind the clock gates up   the hold gap between the global routes and
+            to 0.28 ns better than extraction, so the    the estimates as extra uncertainty for its
+            ECO met 726 endpoints under its margin and   hold repair and repairs setup once more; the
+            its routing did not end around 592 delay     ECO repairs only registers under 0.05 ns.
+            cells (r41).
+R46    M    Scan-mode hold is repaired before routing    The ECO runs a second time with the scan        sign-off slack, r44
+            only, and after routing the scan enable      constraints.
+            reached 13 registers 0.057 ns inside their
+            hold window at the fast corner (r43).
+R47    M    The ECO's far-sink copies put 12 copies on   A stage merges copies within 150 um into one    sign-off electrical
+            one net of the falling-edge rx_clk tree      of up to eight registers, removes a driver      and clock-tree script,
+            (fanout 14) and left one driver with no      without loads and gives a net that drives       r44
+            load (r43).                                  only repeaters the trunk rule.
 =====  ===  ===========================================  ==============================================  =======================
