@@ -40,7 +40,7 @@ rails carry the current that they carry in the layout. Every supply wire
 and via is within 0.676 of 60% of the LEF limit, and the worst Metal1 rail
 reads 0.496 (design specification, section 9).
 
-The commits after release 1.1, f968c99 to 5dd0288, record the frame
+The commits after release 1.1, from f968c99, record the frame
 flag ALIGN over the whole frame (release 1.1 lets a frame read valid
 when `WALSH` is written inside it after a slip), write each corner's
 hand-off SPEF and Liberty from sign-off's own parasitics (release 1.1's
@@ -55,12 +55,13 @@ after global routing (`runs/r36.rst` to `runs/r38.rst`), r40
 routing did not end around 592 new hold delay cells. Since then the
 global-routing stage repairs hold with the global routes' hold gaps and
 setup once more after it (r42, r43), and the ECO repairs hold only below
-0.05 ns. Run r43 (`runs/r43.rst`) routed and signed off with `SIGNOFF
-FAIL` on scan-mode hold (-0.057 ns), two bank address slews, one clock
-net's fanout (14) and a crossing that the check misreads. The scan pass
-of the ECO, the clock-copy stage and a tool row for the crossing follow
-it, and run r44 builds them. No figure of the table comes
-from these commits.
+0.05 ns (c8cde0d to b2cedc3). Run r43 (`runs/r43.rst`) routed, and its
+sign-off ended `SIGNOFF FAIL` on scan-mode hold (-0.057 ns), two bank
+address slews, one clock net's fanout (14) and a crossing that the check
+misreads. The scan pass of the ECO, the clock-copy stage and a tool row
+for the crossing follow it (25cab40 to ed99a1d), and run r44
+(`runs/r44.rst`) builds them on r43's ECO database. No figure of the
+table comes from these commits.
 
 Release 1.0 (commit fc2be62, tagged `release-1.0`, run r27,
 `runs/r27.rst`) ended `SIGNOFF FAIL` and is not signed off. Setup missed
