@@ -33,6 +33,12 @@ branches of the scan enable took 25 endpoints to the 0.10 ns target,
 and the bank-input step buffered the two address pins of bank 5 with
 eight others.
 
+The first pass closed with, in scan mode:
+
+.. code-block:: text
+
+   ECO after wns 0.626 tns 0.000 hold 0.052 hold_slow 0.210 slew 0 cap 0 fanout 111 cells 65826
+
 The pass wrote its database at 04:55 and was still extracting it for
 its closing report when a watcher script, which was to move the clone to
 ed99a1d once the file appeared, stopped the first ``make``. ``make``
