@@ -46,3 +46,17 @@ deleted the file as an unfinished target, so the relaunched ``make``
 ran the pass again from ``9_eco.odb`` with the same inputs. The figures
 above are those of the first pass. A watcher must wait for ``make`` to
 leave a stage, not for the stage's file.
+
+2 Not finished
+--------------
+
+The second run of the scan pass was in its third antenna round at
+05:50, with the clock-copy stage, the final database, the GDS, sign-off
+(with ``--record``) and the project's checks still to come. The session
+ended before them, so r44 has no sign-off figure. The clock-copy stage
+was tried only on r43's ECO database in a session of its own, up to its
+incremental routing: it merged 8 copies, left
+``clknet_1_1_1__21298_`` at 6 loads, removed ``clkbuf_2_3_0__21298_``
+and gave ``clknet_8_143_0_clk_in_regs`` the trunk rule. Its routing,
+and the stand-in crossing check on a database other than r43's, have not
+run.

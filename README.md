@@ -59,9 +59,11 @@ setup once more after it (r42, r43), and the ECO repairs hold only below
 sign-off ended `SIGNOFF FAIL` on scan-mode hold (-0.057 ns), two bank
 address slews, one clock net's fanout (14) and a crossing that the check
 misreads. The scan pass of the ECO, the clock-copy stage and a tool row
-for the crossing follow it (25cab40 to ed99a1d), and run r44
-(`runs/r44.rst`) builds them on r43's ECO database. No figure of the
-table comes from these commits.
+for the crossing follow it (25cab40 to ed99a1d). Run r44
+(`runs/r44.rst`) ran the scan pass on r43's ECO database (scan-mode
+hold +0.052 ns at the fast corner and no slew miss on the ECO's
+extraction) and ended before the clock-copy stage and sign-off. No
+figure of the table comes from these commits.
 
 Release 1.0 (commit fc2be62, tagged `release-1.0`, run r27,
 `runs/r27.rst`) ended `SIGNOFF FAIL` and is not signed off. Setup missed
