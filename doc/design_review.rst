@@ -164,7 +164,7 @@ R45    M    Placement estimates read the hold of the     The global-routing stag
             cells (r41).
 R46    M    Scan-mode hold is repaired before routing    The ECO runs a second time with the scan        sign-off slack, r44
             only, and after routing the scan enable      constraints.
-            reached 13 registers 0.057 ns inside their
+            reached 13 endpoints 0.057 ns inside their
             hold window at the fast corner (r43).
 R47    M    The ECO's far-sink copies put 12 copies on   A stage merges copies within 150 um into one    sign-off electrical
             one net of the falling-edge rx_clk tree      of up to eight registers, removes a driver      and clock-tree script,

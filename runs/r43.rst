@@ -92,7 +92,7 @@ three checks, each a case that no earlier run had shown:
 
 - Scan-mode hold is repaired in the scan-hold stage on placement
   estimates and only reported after routing. On the routed database the
-  scan enable reaches 13 registers up to 0.057 ns inside their hold
+  scan enable reaches 13 endpoints up to 0.057 ns inside their hold
   window at the fast corner, the ``window_wdata`` registers of the
   register file first and ``out_data[0]`` of the output port among
   them. The ECO reports this line (``ECO scan hold fast -0.057``)
