@@ -47,16 +47,24 @@ ran the pass again from ``9_eco.odb`` with the same inputs. The figures
 above are those of the first pass. A watcher must wait for ``make`` to
 leave a stage, not for the stage's file.
 
-2 Not finished
---------------
+The second run wrote its database at 05:58 and closed with the same
+figures, its scan-mode report included:
 
-The second run of the scan pass was in its third antenna round at
-05:50, with the clock-copy stage, the final database, the GDS, sign-off
-(with ``--record``) and the project's checks still to come. The session
-ended before them, so r44 has no sign-off figure. The clock-copy stage
-was tried only on r43's ECO database in a session of its own, up to its
-incremental routing: it merged 8 copies, left
-``clknet_1_1_1__21298_`` at 6 loads, removed ``clkbuf_2_3_0__21298_``
-and gave ``clknet_8_143_0_clk_in_regs`` the trunk rule. Its routing,
-and the stand-in crossing check on a database other than r43's, have not
-run.
+.. code-block:: text
+
+   ECO scan hold fast 0.052 slow 0.210
+
+2 Clock-copy stage and what did not run
+---------------------------------------
+
+The clock-copy stage started at 05:58 and printed:
+
+.. code-block:: text
+
+   CLOCK drivers without loads removed 1, nets given the trunk rule 1
+   CLOCK copies merged 8, nets rerouted 4
+
+Its detailed routing, the final database, the GDS, sign-off (with
+``--record``) and the project's checks were still to come when the
+session ended, so r44 has no sign-off figure, and the stand-in crossing
+check has run on r43's database only.
