@@ -43,4 +43,4 @@ r40,5dd0288 (from r37 scan-hold),detailed routing (stopped in its second antenna
 r41,3dbf08c,ECO stage (stopped: its incremental global routing stayed in congestion rounds around 592 hold delay cells; detailed routing 0 violations),+0.199 (extracted before the ECO),0,-0.027 (extracted before the ECO),0 (global routing),0 (detailed routing),
 r42,c8cde0d (from r41 scan-hold),global routing (stopped before detailed routing: setup -0.508 ns on the global routes after 805 hold delay cells),-0.508 (global routing),-0.569,+0.047 (global routing),0,,
 r43,b2cedc3 (from r41 scan-hold),whole sign-off (SIGNOFF FAIL: scan hold -0.057 ns at fast; 2 bank 5 address slews; one clock net fanout 14; rx_data[10] crossing read as asynchronous; record),+0.103,0,-0.057 (scan) +0.055 (func),0,0,1181056
-r44,ed99a1d (from r43 ECO),scan pass of the ECO (stopped by the session end before the clock-copy stage; scan hold +0.052 ns at fast on the ECO extraction of its first pass),,,+0.052 (scan; ECO extraction),,,
+r44,ed99a1d (from r43 ECO),clock-copy stage (stopped by the session end before sign-off; scan hold +0.052 ns at fast on the scan pass's extraction),,,+0.052 (scan; ECO extraction),,,

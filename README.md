@@ -62,7 +62,8 @@ misreads. The scan pass of the ECO, the clock-copy stage and a tool row
 for the crossing follow it (25cab40 to ed99a1d). Run r44
 (`runs/r44.rst`) ran the scan pass on r43's ECO database (scan-mode
 hold +0.052 ns at the fast corner and no slew miss on the ECO's
-extraction) and ended before the clock-copy stage and sign-off. No
+extraction) and the session ended in its clock-copy stage, before
+sign-off. No
 figure of the table comes from these commits.
 
 Release 1.0 (commit fc2be62, tagged `release-1.0`, run r27,
