@@ -64,7 +64,9 @@ The clock-copy stage started at 05:58 and printed:
    CLOCK drivers without loads removed 1, nets given the trunk rule 1
    CLOCK copies merged 8, nets rerouted 4
 
-Its detailed routing, the final database, the GDS, sign-off (with
+Its detailed routing ended at 0 violations after 2,448, 2,397, 2,398,
+101, 4, 1, 1 and 0 (06:31). Its antenna check, the final database, the
+GDS, sign-off (with
 ``--record``) and the project's checks were still to come when the
 session ended, so r44 has no sign-off figure, and the stand-in crossing
 check has run on r43's database only.
