@@ -65,7 +65,7 @@ The clock-copy stage started at 05:58 and printed:
    CLOCK copies merged 8, nets rerouted 4
 
 Its detailed routing ended at 0 violations after 2,448, 2,397, 2,398,
-101, 4, 1, 1 and 0 (06:31). Its antenna check, the final database, the
+101, 4, 1, 1 and 0 (06:31), and its first antenna check found 5 nets. Its antenna rounds, the final database, the
 GDS, sign-off (with
 ``--record``) and the project's checks were still to come when the
 session ended, so r44 has no sign-off figure, and the stand-in crossing
