@@ -123,7 +123,13 @@ foreach net $empty {
 }
 puts "CLOCK drivers without loads removed [llength $empty], nets given the trunk rule $ruled"
 
-# Changed nets are routed afresh, trunks with their rule
+# Changed nets and every trunk are routed afresh, as in the ECO. Left in
+# place, the trunks' tapers at their pins read as breaks of the trunk rule,
+# and the router ripped up parts of them and left 343 clock nets open (r45).
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+  dict set changed [$net getName] $net
+}
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
