@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC      := constraints/func.sdc constraints/scan.sdc constraints/crossings.sdc
 VIEWS    := flow/views.tcl
 
-.PHONY: ci bench mutants coverage views signoff all synth floorplan scan pdn place stitch detail repair cts scan-hold groute droute eco eco-scan clock-fanout final gds signoff-early \
+.PHONY: ci bench mutants coverage views port-margins signoff all synth floorplan scan pdn place stitch detail repair cts scan-hold groute droute eco eco-scan clock-fanout final gds signoff-early \
         check-floorplan check-floorplan-bad ci-flow image clean FORCE
 .DELETE_ON_ERROR:
 
@@ -220,9 +220,21 @@ check-floorplan-bad: $(SIGNOFF_DB)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+# Worst setup and hold slack at each port, on sign-off's parasitics
+port-margins: $(STAGES)/final.odb
+	@mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/port_margins.rpt
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  DB=$(STAGES)/final.odb CORNER=$${corner%%:*} SPEF=$(FULL_RUN)/parasitics/$${corner#*:}.spef \
+	    $(OPENROAD) scripts/port_margins.tcl > $(REPORTS)/port_margins_$${corner%%:*}.log 2>&1 \
+	    || { tail -20 $(REPORTS)/port_margins_$${corner%%:*}.log; exit 1; }; \
+	  grep '^PORT ' $(REPORTS)/port_margins_$${corner%%:*}.log >> $(REPORTS)/port_margins.rpt; \
+	done
+	test $$(wc -l < $(REPORTS)/port_margins.rpt) -eq $$(( 3 * 38 ))
+
 VIEWS_OUT := $(BUILD)/views
 
-views: $(STAGES)/final.odb $(STAGES)/final.gds bonding-list power-report
+views: $(STAGES)/final.odb $(STAGES)/final.gds bonding-list power-report port-margins
 	@mkdir -p $(VIEWS_OUT)/reports
 	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 	  IN_DB=$(STAGES)/final.odb CORNER=$${corner%%:*} SPEF=$(FULL_RUN)/parasitics/$${corner#*:}.spef OUT_DIR=$(VIEWS_OUT) \
@@ -234,7 +246,7 @@ views: $(STAGES)/final.odb $(STAGES)/final.gds bonding-list power-report
 	  || { tail -20 $(REPORTS)/handoff_scan.log; exit 1; }
 	cp $(STAGES)/final.gds $(VIEWS_OUT)/erlcorr.gds
 	cp $(REPORTS)/bonding_list.csv $(VIEWS_OUT)/
-	cp $(REPORTS)/power.rpt $(VIEWS_OUT)/reports/
+	cp $(REPORTS)/power.rpt $(REPORTS)/port_margins.rpt $(VIEWS_OUT)/reports/
 	cp $(FULL_RUN)/ir/VDD.log $(FULL_RUN)/ir/VSS.log $(FULL_RUN)/ir/*.voltage.csv $(FULL_RUN)/ir/*.current.csv \
 	  $(VIEWS_OUT)/reports/
 	-$(MAKE) current-density

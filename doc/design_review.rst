@@ -170,4 +170,13 @@ R47    M    The ECO's far-sink copies put 12 copies on   A stage merges copies w
             one net of the falling-edge rx_clk tree      of up to eight registers, removes a driver      and clock-tree script,
             (fanout 14) and left one driver with no      without loads and gives a net that drives       r44
             load (r43).                                  only repeaters the trunk rule.
+R48    S    The clock-copy stage rerouted only the nets  The stage reroutes every net with the trunk     routing and
+            that it changed, and the router left 343     rule from new guides, as the ECO does (R30).    parasitics sign-off,
+            clock trunks open around their pin tapers                                                    r46
+            (r45).
+R49    M    The scan pass put a 0.84 ns delay cell on    The scan pass holds every net from the          sign-off slack, r46
+            rx_data[7]'s pad net for the capture         rx_data[7:0] pads to a chain head, so that the
+            registers' hold, and the same net feeds the  hold repair delays the capture branches only.
+            head of the spi_sclk chain, whose bound in
+            operation then missed by 0.219 ns (r45).
 =====  ===  ===========================================  ==============================================  =======================

@@ -839,9 +839,12 @@ Database               Script                      Work
                                                    sinks, constant nets split, last repair,
                                                    incremental routing of the changed nets and of
                                                    every clock trunk, scan-mode hold report
-``9_1_eco_scan``       ``flow/eco_scan.tcl``       the same ECO with the scan-mode constraints
+``9_1_eco_scan``       ``flow/eco_scan.tcl``       the same ECO with the scan-mode constraints,
+                                                   the nets from the rx_data pads to the chain
+                                                   heads held
 ``9_2_clock_fanout``   ``flow/clock_fanout.tcl``   far-sink clock copies merged where their net
-                                                   exceeds a fanout of 8
+                                                   exceeds a fanout of 8, every clock trunk
+                                                   routed again
 ``9_3_trunk_width``    ``flow/trunk_width.py``     trunk stubs outside their pins' cells widened
                                                    to the rule where the spacing is free
 ``final.odb``          ``flow/final.tcl``          final database, DEF and netlist
@@ -867,7 +870,9 @@ whose hold reads worse on the global routes than on the estimates the
 difference as extra hold uncertainty at its clock pin, for its hold
 repair alone, and repairs setup once more on the new routes after it.
 The ECO stage repairs hold only at registers with an endpoint under
-0.05 ns, to 0.10 ns.
+0.05 ns, to 0.10 ns. Its scan pass leaves the nets from the rx_data[7:0]
+pads to the chain heads alone, because in operation a head's scan input
+must arrive within 2.5 ns of the pin's input delay.
 In the ECO stage, nets that exceed the fanout limit of 8 only through
 antenna diodes are held out of the electrical repair, because sign-off
 does not count diodes as fanout and buffers on such nets cost 0.4 ns of
