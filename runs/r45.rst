@@ -79,4 +79,38 @@ database (section 3).
 3 Second pass
 -------------
 
-Running.
+The clone was brought to b933b6a and the clock-copy stage ran again on
+the same scan-pass database with 5 threads. It rerouted 1,204 nets, and
+its detailed routing ended at 0 violations after 3,472, 137, 35, 4, 4
+and 0. One antenna round on one net followed, and the next check found
+none. The final stage widened 303 of 399 trunk tapers and left 96. The
+GDS was not written. Sign-off's parasitics, routing and slack checks
+were run alone (``--only parasitics,routing,slack -j 4``) on the final
+database:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 448 s
+   FAIL  slack        38 of 39 items passed, 449 s
+           fail setup/func/slow_1p08V_125C: -0.22573 ns (at least 0), rx_data[7] to u_spi.spi_miso$_DFF_NN0_/SCD
+   PASS  routing      6 of 6 items passed, 635 s
+   figures: wire_length_um=4.7117e+06 period_ns=7.5 setup_slack_ns=-0.22573 hold_slack_ns=0.052437
+
+Every net is routed and annotated, and the one timing miss is the scan
+pass's, which this database still holds. The other checks were not run
+on it.
+
+4 Figures
+---------
+
+The following table gives the figures of r45's two passes.
+
+=======================  ===================  ===================
+Figure                   First pass           Second pass
+=======================  ===================  ===================
+nets rerouted by stage   4                    1,204
+open nets                343                  0
+setup WNS, func, slow    -0.219 ns            -0.226 ns
+hold, worst              met                  +0.052 ns
+trunk tapers left        62                   96
+=======================  ===================  ===================
