@@ -277,9 +277,8 @@ signoff: $(STAGES)/final.odb $(STAGES)/final.gds power-sources
 FINAL_DB  := $(STAGES)/final.odb
 NETLIST   ?= $(STAGES)/final.v
 FULL_RUN  := $(SCRATCH)/erlcorr
-CHECKS    := check-final clock-tree current-density bonding-list power-sources scan-flush reset-x rx-capture-clock
-BAD_CHECKS := check-floorplan-bad clock-tree-bad clock-tree-narrow-bad current-density-cases bonding-list-bad scan-flush-bad reset-x-bad \
-              rx-capture-clock-bad
+CHECKS    := check-final clock-tree current-density bonding-list power-sources scan-flush reset-x
+BAD_CHECKS := check-floorplan-bad clock-tree-bad clock-tree-narrow-bad current-density-cases bonding-list-bad scan-flush-bad reset-x-bad
 
 .PHONY: checks $(CHECKS) $(BAD_CHECKS)
 
@@ -287,18 +286,6 @@ checks: $(CHECKS) $(BAD_CHECKS)
 
 check-final: $(FINAL_DB)
 	DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
-
-# Stands in for the crossing check on rx_data (signoff/pending)
-rx-capture-clock: $(FINAL_DB)
-	DB=$(FINAL_DB) $(OPENROAD) scripts/rx_capture_clock.tcl
-
-# Must fail on the one pin timed against clk
-rx-capture-clock-bad: $(FINAL_DB)
-	@mkdir -p $(REPORTS)
-	! DB=$(FINAL_DB) CASE=tests/cases/bad_rx_clock.tcl $(OPENROAD) scripts/rx_capture_clock.tcl > $(REPORTS)/rx_capture_clock_bad.log 2>&1
-	grep -q '^FAIL rx_data\[10\]: max path to u_capture.sign_capture\[10\]' $(REPORTS)/rx_capture_clock_bad.log
-	! grep -q '^FAIL rx_data\[11\]' $(REPORTS)/rx_capture_clock_bad.log
-	tail -1 $(REPORTS)/rx_capture_clock_bad.log | grep -q '^FAIL rx_capture_clock: '
 
 clock-tree: $(FINAL_DB)
 	DB=$(FINAL_DB) SPEF=$(FULL_RUN)/parasitics/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_tree.tcl

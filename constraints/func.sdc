@@ -95,31 +95,37 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # scan inputs on rx_data[7:0] reach the chain heads from rx_clk. The six
 # clk chains start at a falling-edge register beside each pad, which is
 # read only in scan test. These paths are bounded like the other
-# crossings. The heads are found from each pad through the buffers that
-# the flow may add, because the stitch picks them by placement.
-proc scan_input_heads {} {
+# crossings, each from its own pin. The rx_clk chain starts at a capture
+# register of another receiver pin, and a bound from every pin made the
+# crossing check read that pin's own capture path as asynchronous (r46).
+# The heads are found from each pad through the buffers that the flow may
+# add, because the stitch picks them by placement, and the rx_clk and
+# spi_sclk heads exist only once it has run.
+proc scan_input_heads {index} {
   set heads {}
-  for {set index 0} {$index < 8} {incr index} {
-    set drivers [get_pins "u_pad_rx_data_$index.u_cell/p2c"]
-    while {[llength $drivers]} {
-      set driver [lindex $drivers 0]
-      set drivers [lrange $drivers 1 end]
-      foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        set master [get_property $cell ref_name]
-        if {[get_property $load lib_pin_name] eq "SCD" || [string match u_scan_head_* [get_full_name $cell]]} {
-          lappend heads $load
-        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-          lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
-        }
+  set drivers [get_pins "u_pad_rx_data_$index.u_cell/p2c"]
+  while {[llength $drivers]} {
+    set driver [lindex $drivers 0]
+    set drivers [lrange $drivers 1 end]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[get_property $load lib_pin_name] eq "SCD" || [string match u_scan_head_* [get_full_name $cell]]} {
+        lappend heads $load
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
       }
     }
   }
   return $heads
 }
-set scan_heads [scan_input_heads]
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rx_data[*]}] -to $scan_heads
-set_false_path -hold -from [get_ports {rx_data[*]}] -to $scan_heads
+for {set index 0} {$index < 8} {incr index} {
+  set scan_port [get_ports "rx_data\[$index\]"]
+  set scan_heads [scan_input_heads $index]
+  if {![llength $scan_heads]} continue
+  set_max_delay 7.5 -ignore_clock_latency -from $scan_port -to $scan_heads
+  set_false_path -hold -from $scan_port -to $scan_heads
+}
 
 # The reset has no timing relation to any clock in operation. It is bounded
 # like a crossing, into the registers, and has no hold check.
