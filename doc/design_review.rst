@@ -162,13 +162,13 @@ R45    M    Placement estimates read the hold of the     The global-routing stag
             ECO met 726 endpoints under its margin and   hold repair and repairs setup once more; the
             its routing did not end around 592 delay     ECO repairs only registers under 0.05 ns.
             cells (r41).
-R46    M    Scan-mode hold is repaired before routing    The ECO runs a second time with the scan        sign-off slack, r44
+R46    M    Scan-mode hold is repaired before routing    The ECO runs a second time with the scan        sign-off slack, r46
             only, and after routing the scan enable      constraints.
             reached 13 endpoints 0.057 ns inside their
             hold window at the fast corner (r43).
 R47    M    The ECO's far-sink copies put 12 copies on   A stage merges copies within 150 um into one    sign-off electrical
             one net of the falling-edge rx_clk tree      of up to eight registers, removes a driver      and clock-tree script,
-            (fanout 14) and left one driver with no      without loads and gives a net that drives       r44
+            (fanout 14) and left one driver with no      without loads and gives a net that drives       r46
             load (r43).                                  only repeaters the trunk rule.
 R48    S    The clock-copy stage rerouted only the nets  The stage reroutes every net with the trunk     routing and
             that it changed, and the router left 343     rule from new guides, as the ECO does (R30).    parasitics sign-off,
@@ -179,4 +179,9 @@ R49    M    The scan pass put a 0.84 ns delay cell on    The scan pass holds eve
             registers' hold, and the same net feeds the  hold repair delays the capture branches only.
             head of the spi_sclk chain, whose bound in
             operation then missed by 0.219 ns (r45).
+R50    M    The bound from all 24 receiver pins to       Each of rx_data[7:0] is bounded to its own      crossings sign-off,
+            every chain head reached the rx_clk chain's  heads only.                                     r46 at c8aee2c
+            head, a capture register of rx_data[10],
+            and the crossing check read that pin's
+            capture path as asynchronous (r43, r46).
 =====  ===  ===========================================  ==============================================  =======================

@@ -19,8 +19,8 @@ sync and noise controls of the receivers and is configured over SPI.
 The die is 2,510 x 2,510 um in IHP SG13G2 and carries 64 pads, 44 for
 signals and 20 for supplies, each with a 70 x 70 um bond pad. The core
 runs at 1.2 V and the pad ring at 3.3 V. The figures in this document
-come from run r35, the newest whole run, unless another run is named.
-Release 1.0 was built by run r27. The register map, the
+come from run r46, the layout of release 1.2, unless another run is
+named. The register map, the
 sample format and the output frame are given in the interface
 specification.
 
@@ -37,7 +37,7 @@ the south edge from east to west. The bond pads stand on a pitch of
 114 um, and the centre of site 0 lies 394 um from the corner at which its
 edge starts. Every bond-pad centre lies 105 um inside the die edge. With
 the origin at the south-west corner of the die, the centre of site s is
-placed as given in the following table (run r35).
+placed as given in the following table (run r46).
 
 ======  ====================  ====================
 Edge    x (um)                y (um)
@@ -142,14 +142,14 @@ peak.
 ------------------------------------
 
 The static drop at the peak window's power is 9.4 mV (0.784%) on VDD and
-9.6 mV (0.799%) on VSS in sign-off's analysis of run r35, fed at the six
+9.1 mV (0.759%) on VSS in sign-off's analysis of run r46, fed at the six
 pads of each rail. At 1.25 times that power every supply wire and via
-stays within 0.676 of 60% of the technology LEF's DC limit. The worst is
+stays within 0.673 of 60% of the technology LEF's DC limit. The worst is
 a Metal5 stripe of VDD beside the west pads, and the worst Metal1 rail
-reaches 0.496 on VSS. ``reports/current_density.rpt`` names the worst
+reaches 0.408 on VDD. ``reports/current_density.rpt`` names the worst
 rail, wire, via and pin finger of each rail. In the network of that
 report the rails carry the current under each cell, and its drop is
-14.3 mV on VDD and 15.3 mV (1.27%) on VSS.
+14.3 mV (1.19%) on VDD and 14.0 mV (1.17%) on VSS.
 
 4 Power-up and reset
 ====================
@@ -157,7 +157,7 @@ report the rails carry the current under each cell, and its drop is
 No order between VDD and IOVDD has been verified. ``rst_n`` must be held
 low while the supplies ramp and until ``clk`` and ``rx_clk`` run, and then
 for the minimum length given below. A four-state simulation of the final
-netlist shows all 12 outputs known after the reset (run r35). The resets
+netlist shows all 12 outputs known after the reset (run r46). The resets
 and their timing at the pins are given in the following table.
 
 ====================  ==========  =========================================================
@@ -193,8 +193,8 @@ Pin           Direction  Frequency    Requirement
 ``out_clk``   out        33.33 MHz    ``clk`` / 4, two ``clk`` cycles high and two low
 ============  =========  ===========  ===========================================
 
-The delay from the ``clk`` pin to the registers is at most 2.956 ns at
-the slow corner (run r35). It is inside every output budget below, so a board
+The delay from the ``clk`` pin to the registers is at most 3.060 ns at
+the slow corner (run r46). It is inside every output budget below, so a board
 needs no clock alignment beyond these budgets.
 
 6 Port timing
@@ -285,7 +285,7 @@ status bit is set.
 directly, the scan chain ends replace the functional outputs and
 ``scan_en`` = 1 shifts the chains. Eight chains are stitched, six on
 ``clk``, one on ``rx_clk`` and one on ``spi_sclk``. The chains are given
-in the following table (run r35).
+in the following table (run r46).
 
 =====  ============  ===================  ============  ======
 Chain  Scan input    Scan output          Clock         Length
@@ -295,7 +295,7 @@ Chain  Scan input    Scan output          Clock         Length
 2      rx_data[2]    out_data[2]          clk           1,403
 3      rx_data[3]    out_data[3]          clk           1,403
 4      rx_data[4]    out_frame            clk           1,403
-5      rx_data[5]    ctl_noise_on         clk           1,399
+5      rx_data[5]    ctl_noise_on         clk           1,400
 6      rx_data[6]    ctl_noise_high       rx_clk        483
 7      rx_data[7]    ctl_load             spi_sclk      97
 =====  ============  ===================  ============  ======
@@ -317,7 +317,7 @@ half a shift cycle after it changes: the six ``clk`` chains at
 ``u_scan_head_0`` to ``u_scan_head_5``, and the ``rx_clk`` and
 ``spi_sclk`` chains at their first capture registers, which already use
 the falling edge. A flush through all eight chains on the final netlist
-returned every bit (run r35).
+returned every bit (run r46).
 
 8 Hand-off views
 ================
@@ -345,26 +345,26 @@ View                               Content
                                    current of every node and segment in CSV files
 ``reports/current_density.rpt``    worst Metal1 rail, wire, via and pin finger of each
                                    core rail against the LEF limits
+``reports/port_margins.rpt``       worst setup and hold slack at each timed port and corner
 =================================  ===========================================================
 
 9 Known limitations
 ===================
 
-Release 1.1 (run r35) passes every check of the sign-off command. It is
-not signed off as a whole, because the targets below are missed. The
-items below are open in the project's own checks of that run, each with
-its figure.
+Release 1.2 (run r46) passes every check of the sign-off command
+(``SIGNOFF PASS erlcorr: 29 passed; not applicable: lock, frozen, levels, faults, record``). It is not signed off as a
+whole, because the targets below are missed in the project's own checks
+of that run.
 
-- On 103 Metal2 stubs the clock trunks' double-width rule narrows to the
+- On 96 Metal2 stubs the clock trunks' double-width rule narrows to the
   default width beyond the pins' cells.
 - The supply grid has Metal4 straps (143 shapes, 33.2 mm, on VDD and
   145, 33.6 mm, on VSS), where the requirement allows the supply only on
   Metal5 and the two top metals.
-- The skew of ``clk`` is 0.593 ns against 0.6 ns.
 - The IOVDD power and the SRAM and pad shares of the power are
   estimates (section 3.2).
-- Release 1.1's frames can read valid after a slip when ``WALSH`` is
-  written inside the frame, and its SPEF and Liberty views come from one
-  nominal extraction for every corner. The commits after it mend both
-  (interface specification, section 6.2, and section 8 above), and their
-  layout is not yet signed off.
+
+Release 1.1 (run r35) can mark a frame valid after a slip when
+``WALSH`` is written inside the frame, and its SPEF and Liberty views
+come from one nominal extraction for every corner. Release 1.2 mends
+both (interface specification, section 6.2, and section 8 above).

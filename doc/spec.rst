@@ -758,8 +758,8 @@ writes these 12 points from the database into
 Sign-off's static analysis starts from the power of the workload's peak
 window at the typical corner (113.0 mW on the core rails), feeds each
 rail at its 6 pad points and judges the drop at 1.0 times that power
-against 1.6%, which is 2% at 1.25 times. The drop of run r35 is 9.4 mV
-(0.784%) on VDD and 9.6 mV (0.799%) on VSS.
+against 1.6%, which is 2% at 1.25 times. The drop of run r46 is 9.4 mV
+(0.784%) on VDD and 9.1 mV (0.759%) on VSS.
 
 The current density is judged on the IR solver's own network of each
 rail, which ``scripts/pg_network.tcl`` writes with ``write_pg_spice``
@@ -782,25 +782,25 @@ finger is a dead end of its cell and carries at most the cell's own
 current, which is judged at the narrowest Metal1 shape of the pin. Other
 wires are judged resistor by resistor at the width of the shape that
 holds them, and vias by the current per cut of each via array. The worst
-of each kind in run r35 is given in the following table, as a ratio to
+of each kind in run r46 is given in the following table, as a ratio to
 the derated limit.
 
 ====  ============================================  ===========================================
 Rail  Item                                          Worst, at 1.25 times the peak
 ====  ============================================  ===========================================
-VDD   Metal1 rail, 0.44 um                          0.364, 0.096 mA at (997.0, 1621.6)
-VDD   other wire, Metal5 1.60 um                    0.676, 1.298 mA at (384.4, 965.0)
-VDD   via, Via4 of 6 cuts                           0.298, 0.072 mA per cut at (2115.1, 1947.8)
-VDD   pin finger, 0.26 um, ``clkbuf_1_1_2_clk_in``  0.576, 0.090 mA at (1424.3, 1146.0)
-VSS   Metal1 rail, 0.44 um                          0.496, 0.131 mA at (1489.4, 1617.8)
-VSS   other wire, Metal5 1.60 um                    0.497, 0.954 mA at (389.9, 961.2)
-VSS   via, Via4 of 6 cuts                           0.253, 0.061 mA per cut at (1262.5, 432.0)
-VSS   pin finger, 0.26 um, ``clkbuf_1_1_2_clk_in``  0.576, 0.090 mA at (1424.3, 1148.6)
+VDD   Metal1 rail, 0.44 um                          0.408, 0.108 mA at (1677.8, 1455.3)
+VDD   other wire, Metal5 1.60 um                    0.673, 1.293 mA at (384.4, 965.0)
+VDD   via, Via4 of 6 cuts                           0.285, 0.069 mA per cut at (2115.1, 1947.8)
+VDD   pin finger, 0.26 um, ``clkbuf_1_1_2_clk_in``  0.657, 0.103 mA at (1424.3, 1146.0)
+VSS   Metal1 rail, 0.44 um                          0.391, 0.103 mA at (808.9, 1625.4)
+VSS   other wire, Metal5 1.60 um                    0.494, 0.948 mA at (389.9, 961.2)
+VSS   via, Via4 of 6 cuts                           0.223, 0.054 mA per cut at (1262.5, 734.4)
+VSS   pin finger, 0.26 um, ``clkbuf_1_1_2_clk_in``  0.657, 0.103 mA at (1424.3, 1148.6)
 ====  ============================================  ===========================================
 
 Every item is within the aim of 0.9, so the grid is built as before.
 Without the bridges the rails carry their own current, and the drop in
-the script's network is 14.3 mV (1.19%) on VDD and 15.3 mV (1.27%) on
+the script's network is 14.3 mV (1.19%) on VDD and 14.0 mV (1.17%) on
 VSS. The script prints it beside sign-off's figure and does not judge it.
 
 10 Flow
@@ -881,31 +881,31 @@ setup in run r28.
 11 Results
 ==========
 
-The figures below come from run r35 (``runs/r35.rst``), built from a
-clean checkout with an empty build folder. The main figures are given in
-the following table. Every miss is listed in ``signoff/pending`` and in
-the run record.
+The figures below come from run r46 (``runs/r46.rst``), the layout of
+release 1.2, signed off at c8aee2c. The main figures are given in the
+following table. Every miss is listed in ``signoff/pending`` and in the
+run record.
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-sign-off verdict                   SIGNOFF PASS, 30 checks
-standard cells after routing       54,197 placed, fill left out
-utilization, fill left out         0.689
-setup WNS, func, slow corner       +0.151 ns
-hold, func, every corner           met, +0.091 ns at fast
-hold, scan, fast corner            met, +0.041 ns
+sign-off verdict                   SIGNOFF PASS, 29 checks
+cell area, fill left out           1,180,984 um2 beside 869,110 um2 of SRAMs
+utilization, fill left out         0.690
+setup WNS, func, slow corner       +0.102 ns
+hold, func, every corner           met, +0.054 ns at fast
+hold, scan, fast corner            met, +0.054 ns
 slew, capacitance, fanout          met at every corner
-clk skew and insertion delay       0.593 ns and 2.956 ns
-narrow trunk stubs outside cells   103 (1,677 inside the pins' cells)
-static drop, VDD and VSS           0.784% and 0.799%
-current density, Metal1 rail       0.496 of 60% of the LEF limit
-current density, wire, via         0.676 and 0.298 of it
-current density, pin finger        0.576 of it
+clk skew and insertion delay       0.556 ns and 3.060 ns
+narrow trunk stubs outside cells   96 (1,687 inside the pins' cells)
+static drop, VDD and VSS           0.784% and 0.759%
+current density, Metal1 rail       0.408 of 60% of the LEF limit
+current density, wire, via         0.673 and 0.285 of it
+current density, pin finger        0.657 of it
 DRC, LVS, routing opens            0, clean, 0
 antenna                            0 nets over
 =================================  ==========================================
 
 .. figure:: routed.png
 
-   Routed chip of run r35, without the top-metal straps.
+   Routed chip of run r46, without the top-metal straps.

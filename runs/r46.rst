@@ -45,4 +45,95 @@ stage widened 304 of 400 trunk tapers outside the pins' cells and left
 2 Sign-off
 ----------
 
-{{SIGNOFF}}
+The first sign-off ran at ec07fb1 and read:
+
+.. code-block:: text
+
+   OPEN  crossings    12 of 13 items passed, 170 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: rx_data[10] (asynchronous) to u_capture.sign_capture[10] (rx_clk)
+   PASS  slack        39 of 39 items passed, 262 s
+   PASS  routing      6 of 6 items passed, 872 s
+   PASS  drc          3 of 3 items passed, 2124 s
+   SIGNOFF OPEN erlcorr (not signed off): 28 passed; open: crossings; not applicable: lock, frozen, levels, faults, record
+
+Every other check passed, so the scan pass's hold on the pad nets and the
+trunks' rerouting mended both faults of r45. The crossing was listed as
+a tool row since r43. The bound in ``constraints/func.sdc`` from the
+scan inputs to the chain heads resolved to every one of the 24 receiver
+pins and to the heads' pins:
+
+.. code-block:: text
+
+   set_max_delay -ignore_clock_latency\
+       -from [list [get_ports {rx_data[0]}] [get_ports {rx_data[10]}] ... [get_ports {rx_data[9]}]]\
+       -to [list [get_pins {u_capture.sign_capture[10]$_DFF_NN0_/SCD}] [get_pins {u_scan_head_0.scan_out$_DFF_N_/D}] ...
+
+The head of the rx_clk chain is ``u_capture.sign_capture[10]``, whose
+scan input comes from ``rx_data[6]``. The crossing check judges the
+bound by register, so it took ``rx_data[10]``'s own capture path into
+that register, which the bound does not cover in timing, as bounded and
+so asynchronous. With a bound from each of rx_data[7:0] to its own heads
+the crossing check passed on the same database (13 of 13, ``--only
+crossings`` in a copy of the checkout), and c8aee2c commits it and
+withdraws the tool row and its stand-in script. Each head is driven from
+one pad, so the bound covers the same paths as before.
+
+The whole sign-off then ran again at c8aee2c on the same database with
+14 jobs:
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  mutants      2 of 2 items passed, 995 s
+   PASS  lvs          24 of 24 items passed
+   PASS  drc          3 of 3 items passed, 1909 s
+   figures: ... synth_cells=37200 ... power_mw=117.3 period_ns=7.5 setup_slack_ns=0.10218 hold_slack_ns=0.054087 timed_endpoints=63595 exceptions=22 excepted_endpoints=19546 ...
+   SIGNOFF PASS erlcorr: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The worst slack of each mode and corner, read from the check's path
+reports, is given in the following table.
+
+=====  ===================  ==========  ==========
+Mode   Corner               Setup (ns)  Hold (ns)
+=====  ===================  ==========  ==========
+func   slow_1p08V_125C      +0.102      +0.196
+func   typ_1p20V_25C        +1.250      +0.094
+func   fast_1p32V_m40C      +1.666      +0.054
+scan   slow_1p08V_125C      +0.626      +0.196
+scan   typ_1p20V_25C        +2.304      +0.094
+scan   fast_1p32V_m40C      +3.198      +0.054
+=====  ===================  ==========  ==========
+
+Mutants: 29 of 30 caught in the first draw and 17 of 20 in the control
+draw, one more (107) classed equivalent. Survivors 15, 94, 96 and 106
+are those of r35. Coverage, read with ``--only coverage -v`` at c8aee2c
+in a copy: lines 99.793% (1,926 of 1,930), branches 98.582% (834 of
+846).
+
+3 Project checks
+----------------
+
+``make checks`` ran at ec07fb1 after the first sign-off, on the same
+database and its parasitics:
+
+.. code-block:: text
+
+   clk         8433         6     2596          6     34   1152      2.504      3.060    0.556
+   narrowed trunk segments 1783: 1687 for pin access inside the pin's cell, 96 outside
+   FAIL clock_tree: 1 failures
+   PASS current_density: VDD, VSS within 60% of the limits, worst 0.673 of it (Metal5 1.60 um wide)
+   PASS bonding_list: 64 bond pads in build/reports/bonding_list.csv, as in the pad table of doc/spec.rst
+   PASS scan flush: 8 chains of 1403, 1403, 1403, 1403, 1403, 1400, 483, 97 flip-flops, 2822 shift cycles, 229 s
+   PASS reset X: 12 outputs known in 1334 samples over 10 us after a 400 ns reset, 52 s
+   PASS rx_capture_clock: 388 paths from 24 receiver pins start and end on rx_clk
+   utilization 0.690 (cells 1180984 um2, SRAMs 869110 um2)
+   supply VDD Metal4 straps 143, 33.2 mm
+   supply VSS Metal4 straps 145, 33.6 mm
+   check_floorplan: passed
+
+clk skew is 0.556 ns and insertion delay 3.060 ns on the platform's
+Liberty, which sign-off reads. The clock-tree script fails on the 96
+narrow trunk segments outside the pins' cells, the listed miss (103 in
+r35). Every case that must fail did. The stand-in check of the rx_data
+crossing ran here for the last time, since c8aee2c withdraws it.

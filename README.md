@@ -10,7 +10,7 @@ source-synchronous port. It drives the receivers' Walsh sync and noise
 controls and is configured over SPI. The chip is one flat level in IHP
 SG13G2 at 133.3 MHz with 10 SRAMs and a 64-pad ring.
 
-![Routed chip, run r35](doc/routed.png)
+![Routed chip, run r46](doc/routed.png)
 
 The design specification (`doc/spec.rst`) holds the units, the solver
 arithmetic, the floorplan, clocking and power grid; the interface
@@ -20,125 +20,90 @@ in `runs/`.
 
 ## Status
 
-Release 1.1 is commit d42e431, tagged `release-1.1`, built by run r35
-(`runs/r35.rst`): a clean clone of that commit with an empty build folder
-ran `make signoff` and then `make views`, without a change. Sign-off
-ended `SIGNOFF PASS erlcorr: 30 passed; not applicable: lock, frozen,
-levels, faults`: setup and hold at every corner in both modes, electrical
-limits, clocks, IR drop, routing, antennas, DRC and LVS pass. The
-project's own scripts pass except the clock-tree script, which reads 103
-narrow trunk segments outside the pins' cells, a class that three
-attempts have missed (`signoff/pending`). The design is therefore not
-signed off: the command's checks pass, and the trunk-width target is
-missed. The release is handed over from this database with that miss
-listed. The table below, the views and the picture are from r35.
+Release 1.2 is commit c8aee2c, tagged `release-1.2`, and its layout is
+run r46 (`runs/r46.rst`). Sign-off ended `SIGNOFF PASS erlcorr: 29 passed; not applicable: lock, frozen, levels, faults, record`. The project's own
+scripts pass except two listed misses (`signoff/pending`): the
+clock-tree script reads 96 narrow trunk segments outside the pins'
+cells, and the floorplan check reads supply straps on Metal4. The design
+is therefore not signed off. The release is handed over from this
+database with those misses listed, and the table below, the views and
+the picture are from r46.
 
-The supply current density is measured on the IR solver's network with
-each cell's current drawn at its own pin. The solver's terminal links,
-which bridged the rail under every cell, are left out, so the Metal1
-rails carry the current that they carry in the layout. Every supply wire
-and via is within 0.676 of 60% of the LEF limit, and the worst Metal1 rail
-reads 0.496 (design specification, section 9).
+r46 did not start from an empty build folder. Its stage files up to
+the ECO database are r43's, whose stages up to the scan-hold stage have
+the sha256 of clean runs r37 and r41, and the later stages ran in r46
+with the flow of ec07fb1. Sign-off and the views then ran on that
+database at c8aee2c, whose one change to the flow's inputs is the bound
+from each of rx_data[7:0] to its own chain heads in
+`constraints/func.sdc`. It covers the same paths as the bound from every
+pin that ec07fb1 gives, since each head is driven from one pad. The
+project's checks (`make checks`) ran at ec07fb1. No whole run from an empty build
+folder has been made of either commit; one takes about seven hours.
 
-The commits after release 1.1, from f968c99, record the frame
-flag ALIGN over the whole frame (release 1.1 lets a frame read valid
-when `WALSH` is written inside it after a slip), write each corner's
-hand-off SPEF and Liberty from sign-off's own parasitics (release 1.1's
-came from one nominal extraction), hold the rx_data crossing entry to
-func mode and the six clk scan input registers, read the platform's
-Liberty in the clock-tree check, hold the supply layers in the floorplan
-check, and run the global-routing stage's hold repair on placement
-estimates. Their layout is not signed off. Runs r36 to r39 stopped in or
-after global routing (`runs/r36.rst` to `runs/r38.rst`), r40
-(`runs/r40.rst`) did not finish detailed routing, and r41
-(`runs/r41.rst`) was stopped in the ECO stage, whose incremental global
-routing did not end around 592 new hold delay cells. Since then the
-global-routing stage repairs hold with the global routes' hold gaps and
-setup once more after it (r42, r43), and the ECO repairs hold only below
-0.05 ns (c8cde0d to b2cedc3). Run r43 (`runs/r43.rst`) routed, and its
-sign-off ended `SIGNOFF FAIL` on scan-mode hold (-0.057 ns), two bank
-address slews, one clock net's fanout (14) and a crossing that the check
-misreads. The scan pass of the ECO, the clock-copy stage and a tool row
-for the crossing follow it (25cab40 to ed99a1d). Run r44
-(`runs/r44.rst`) ran the scan pass on r43's ECO database (scan-mode
-hold +0.052 ns at the fast corner and no slew miss on the ECO's
-extraction) and the session ended in its clock-copy stage, before
-sign-off. No
-figure of the table comes from these commits.
-
-Release 1.0 (commit fc2be62, tagged `release-1.0`, run r27,
-`runs/r27.rst`) ended `SIGNOFF FAIL` and is not signed off. Setup missed
-by 0.275 ns at the slow corner on 373 endpoints, scan-mode hold by
-0.148 ns on 76 endpoints, one clock pin's slew was 208 ps against
-150 ps, eight SRAM address pins were over their slew limit at the slow
-corner and one clock net broke the antenna ratio. Its rtl, crossings,
-routing, drc, lvs and parasitics checks failed on stale rows of
-`signoff/pending`, and its record check on figures that had moved.
+Release 1.2 differs from release 1.1 (commit d42e431, run r35) in the
+following ways. The sequencer records `STATUS.ALIGN` over the whole frame
+(f968c99), since release 1.1 lets a frame read valid when `WALSH` is
+written inside it after a slip. Each corner's hand-off SPEF is
+sign-off's own, and each Liberty model is written from it. The rx_data
+crossing entry holds to func mode and the six clk scan input registers,
+and each of rx_data[7:0] is bounded to its own chain heads only. The clock-tree script reads the platform's Liberty,
+as sign-off does, and the floorplan check holds the supply layers. The
+flow's hold repair at global routing, its ECO and its clock-copy stage
+are new (design specification, section 10). Release 1.0 (commit
+fc2be62, run r27) ended `SIGNOFF FAIL`.
 
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
-from a report, a review or a failing test. Four were made. At a9b5f40,
-because run r24 missed setup at the slow corner by 1.330 ns on 57
-endpoints, all in the gain solver, the dot-product unit forms its
-products as Booth rows in carry-save form and adds them in a stage of
-their own, and the solver's operand, gain-array and accumulator selects
-are decoded one cycle ahead into registers. At 85f1ebe, because the rtl
-check of run r26 found 1,081 registers unproved after synthesis had
-recoded the solver's selects and state one-hot under their RTL names, the
-selects are one-hot in the RTL and the state keeps its binary code.
-Latency, frame contents and the solve length (22,218 cycles) are
-unchanged by both. At 62e72d7, because run r27 missed setup at the slow
-corner by 0.275 ns on 373 endpoints, all from the registered stored gain
-through its floor compare into the fill selects of both gain arrays, the
-floor compare is registered on its own and each iteration end takes one
-cycle more, so the solve takes 22,234 cycles; the frame contents are
-unchanged. In the same commit, because the write address shared by all
-eight accumulator banks missed the banks' input slew limit on banks 0
-and 1 in r27, each pair of banks gets its own copy of the write address
-register. At f968c99, because the testbench's walsh run failed on a frame
-that held samples taken after a slip and before the host rewrote
-`WALSH` (frame 2 flags 0x000 where 0x004 is expected), the sequencer
-records `STATUS.ALIGN` over the whole frame; latency and the other frame
-words are unchanged. Other commits after the freeze change the
-testbench, the flow, the constraints and the sign-off configuration only.
+from a report, a review or a failing test. Four were made, and none
+changes a frame word or the latency at the ports except where stated:
+
+| Commit  | Change                                                            | Reason                                                    |
+|---------|-------------------------------------------------------------------|-----------------------------------------------------------|
+| a9b5f40 | Booth rows in carry-save form for the dot products, selects decoded a cycle ahead | r24 missed setup by 1.330 ns at slow in the solver |
+| 85f1ebe | one-hot selects in the RTL, binary solver state                   | r26's rtl check left 1,081 registers unproved             |
+| 62e72d7 | floor compare registered (solve 22,234 cycles), a write address copy per bank pair | r27 missed setup by 0.275 ns and the banks' input slew |
+| f968c99 | `STATUS.ALIGN` recorded over the whole frame                      | the walsh test's frame after a slip read valid            |
+
+Other commits after the freeze change the testbench, the flow, the
+constraints and the sign-off configuration only.
 
 Targets against measured results are given in the following table. Each
 figure names its run.
 
-| Target                                        | Limit              | Measured                                | Run, commit                      |
+| Target                                        | Limit              | Measured                                | Run                              |
 |-----------------------------------------------|--------------------|-----------------------------------------|----------------------------------|
-| Sign-off, whole run                           | SIGNOFF PASS       | SIGNOFF PASS, 30 checks                 | r35, d42e431                     |
-| Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                          | r35, d42e431                     |
-| Solver cycles, 16 iterations and correction   | 30,000             | 22,073 in word 8; 22,234 from the last dump to out_frame | test=workload, r35 and ca4e7e3 |
-| Dropped samples in the workload               | 0                  | 0                                       | test=workload, r35               |
-| Mutants caught                                | 26 of 30, 14 of 20 | 29 of 30, 17 of 20                      | r35                              |
-| Line and branch coverage                      | 90%, 90%           | 99.8%, 98.6%                            | r35                              |
-| Gate-level runs, synthesized and final        | every run passes   | 24 of 24 items                          | r35                              |
-| Netlist against RTL, register by register     | every register     | proved                                  | rtl check, r35                   |
-| Logic cells after synthesis                   | about 30,000       | 37,311 (37,369 with ties)               | r35                              |
-| Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)             | r35                              |
-| Utilization, final, fill left out             | 56% at the start   | 68.9%                                   | r35                              |
-| Setup WNS, slow_1p08V_125C, func              | 0 ns               | +0.151 ns                               | r35                              |
-| Setup, typical and fast, func                 | 0 ns               | +1.203 ns, +1.638 ns                    | r35                              |
-| Hold, all corners, func                       | 0 ns               | +0.091 ns at fast                       | r35                              |
-| Scan mode setup and hold                      | 0 ns               | +0.571 ns setup, +0.041 ns hold         | r35                              |
-| Slew, capacitance, fanout, every corner       | Liberty limits     | met                                     | r35                              |
-| Clock-pin slew, typical                       | 150 ps             | met, 53 ps at the worst register pin    | r35                              |
-| Clock skew, clk, slow corner                  | 0.6 ns             | 0.593 ns                                | scripts/clock_tree.tcl, r35      |
-| Insertion delay, clk, from the pad            | 3.5 ns             | 2.956 ns                                | scripts/clock_tree.tcl, r35      |
-| Clock trunks at twice width and spacing       | every trunk wire   | **103** narrow segments outside pin cells | scripts/clock_tree.tcl, r35    |
-| Power in the workload's peak window, typical  | none               | 117.6 mW                                | r35                              |
-| Static drop at the workload's peak            | 1.6% per rail      | VDD 0.784%, VSS 0.799%                  | r35                              |
-| Supply current density at 1.25 times the peak | 60% of the LEF's   | 0.676 (VDD, Metal5); Metal1 rail 0.496, via 0.298, pin finger 0.576 | scripts/current_density.py, r35 |
-| DRC, kit main rules and density               | no marker          | 0                                       | r35                              |
-| LVS                                           | clean              | clean                                   | r35                              |
-| Routing: opens, shorts, rules                 | none               | 0 of each                               | r35                              |
-| Antenna                                       | ratio 200          | 0 nets over                             | r35                              |
-| Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                  | scripts/scan_flush.py, r35       |
-| Control outputs known after reset             | no X or Z          | 12 outputs known                        | scripts/reset_x.py, r35          |
-| Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r35 |
-| Supply on Metal5 and both top metals only    | as required        | **Metal4 straps**: 143 shapes (33.2 mm) on VDD, 145 (33.6 mm) on VSS | scripts/check_floorplan.tcl, r37 power grid |
-| Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r35    |
-| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 24 min 29 s, 8 threads        | .ci/run, f751c82                 |
+| Sign-off, whole run                           | SIGNOFF PASS       | SIGNOFF PASS, 29 checks                 | r46, c8aee2c                     |
+| Testbench in sign-off (12 runs)               | every run passes   | 17 of 17 items                          | r46                              |
+| Solver cycles, 16 iterations and correction   | 30,000             | 22,234 from the last dump to out_frame  | test=workload, r46               |
+| Dropped samples in the workload               | 0                  | 0                                       | test=workload, r46               |
+| Mutants caught                                | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (107 equivalent)     | r46                              |
+| Line and branch coverage                      | 90%, 90%           | 99.8%, 98.6%                            | coverage check, c8aee2c          |
+| Gate-level runs, synthesized and final        | every run passes   | 24 of 24 items                          | r46                              |
+| Netlist against RTL, register by register     | every register     | proved                                  | rtl check, r46                   |
+| Logic cells after synthesis                   | about 30,000       | 37,200                                  | size check, r46                  |
+| Die side, core-limited                        | square             | 2,510 um (core 1,723.68 um)             | r46                              |
+| Utilization, final, fill left out             | 56% at the start   | 69.0%                                   | scripts/check_floorplan.tcl, r46 |
+| Setup WNS, slow_1p08V_125C, func              | 0 ns               | +0.102 ns                               | r46                              |
+| Setup, typical and fast, func                 | 0 ns               | +1.250 ns, +1.666 ns                    | r46                              |
+| Hold, all corners, func                       | 0 ns               | +0.054 ns at fast                       | r46                              |
+| Scan mode setup and hold                      | 0 ns               | +0.626 ns setup, +0.054 ns hold         | r46                              |
+| Slew, capacitance, fanout, every corner       | Liberty limits     | met                                     | electrical check, r46            |
+| Clock-pin slew, typical                       | 150 ps             | met                                     | clocks check, r46                |
+| Clock skew, clk, slow corner                  | 0.6 ns             | 0.556 ns                                | scripts/clock_tree.tcl, r46      |
+| Insertion delay, clk, from the pad            | 3.5 ns             | 3.060 ns                                | scripts/clock_tree.tcl, r46      |
+| Clock trunks at twice width and spacing       | every trunk wire   | **96** narrow segments outside pin cells | scripts/clock_tree.tcl, r46     |
+| Power in the workload's peak window, typical  | none               | 117.3 mW                                | power check, r46                 |
+| Static drop at the workload's peak            | 1.6% per rail      | VDD 0.784%, VSS 0.759%                  | ir check, r46                    |
+| Supply current density at 1.25 times the peak | 60% of the LEF's   | 0.673 (VDD, Metal5); Metal1 rail 0.408, via 0.285, pin finger 0.657 | scripts/current_density.py, r46 |
+| DRC, kit main rules and density               | no marker          | 0                                       | r46                              |
+| LVS                                           | clean              | clean                                   | r46                              |
+| Routing: opens, shorts, rules                 | none               | 0 of each                               | r46                              |
+| Antenna                                       | ratio 200          | 0 nets over                             | r46                              |
+| Scan flush through all eight chains           | every bit          | 8 chains, 0 wrong bits                  | scripts/scan_flush.py, r46       |
+| Control outputs known after reset             | no X or Z          | 12 outputs known                        | scripts/reset_x.py, r46          |
+| Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r46 |
+| Supply on Metal5 and both top metals only     | as required        | **Metal4 straps**: 143 shapes (33.2 mm) on VDD, 145 (33.6 mm) on VSS | scripts/check_floorplan.tcl, r46 |
+| Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r46    |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | {{CI}}                                  | .ci/run, {{CIC}}                 |
 
 ## Test command
 
@@ -155,8 +120,8 @@ it.
 whole sign-off and then the project's own checks (`make checks`): clock
 skew, insertion delay and trunk widths, supply current density, the
 bonding list, the feed points, the scan flush, the four-state reset
-simulation, the rx_clk timing of the receiver pins and the final
-floorplan check, each with a case that must fail.
+simulation and the final floorplan check, each with a case that must
+fail.
 `SIGNOFF_FLAGS=--record` records the run's figures in
 `runs/signoff.csv`. `make views` writes the hand-off views into `build/views`. They are
 listed in the following table.
@@ -174,6 +139,7 @@ listed in the following table.
 | Power by rail and unit                    | `reports/power.rpt`                    | `make power-report`, after `make signoff` |
 | Static drop per rail                      | `reports/VDD.log`, `VSS.log`, `*.csv`  | `make signoff`, copied by `make views`  |
 | Supply current density                    | `reports/current_density.rpt`          | `make current-density`, copied by `make views` |
+| Setup and hold margin at each port        | `reports/port_margins.rpt`             | `make port-margins`, run by `make views` |
 
 The package and board view of the chip is in `doc/integration.rst`.
 
@@ -190,78 +156,53 @@ rebuilt from the committed files.
 
 ## Open items
 
-The open items, with the figures and causes of the misses in
-`signoff/pending` and `runs/r33.rst`:
+The misses, with their figures and causes, stand in `signoff/pending`:
 
 - The supply grid has Metal4 straps (143 shapes, 33.2 mm, on VDD and
-  145, 33.6 mm, on VSS, counted on r37's power-grid database), where the requirement allows the supply only on
-  Metal5 and the two top metals. The rails are horizontal like Metal5 and
-  reach it through those straps, because stacks from Metal1 to TopMetal1
-  collided with the Metal5 stripes and left rows open. A grid without
-  them has not been built. `scripts/check_floorplan.tcl` holds the supply
-  to the listed layers.
-- The router narrows the trunk rule at every pin, and 103 Metal2 stubs
-  stay narrow outside the pins' cells after the final stage has widened
-  316 others (422 in r31). The rest have a signal route on the next
+  145, 33.6 mm, on VSS, counted on r37's power-grid database), where the
+  requirement allows the supply only on Metal5 and the two top metals.
+  The rails are horizontal like Metal5 and reach it through those
+  straps, because stacks from Metal1 to TopMetal1 collided with the
+  Metal5 stripes and left rows open. A grid without them has not been
+  built. `scripts/check_floorplan.tcl` holds the supply to the listed
+  layers.
+- The router narrows the trunk rule at every pin. In r46, 96
+  Metal2 stubs stay narrow outside the pins' cells after the final stage
+  has widened 304 others. The rest have a signal route on the next
   track, a via pad of their own net beside them or a pad cell around
   them. One access point per pin stopped the router (DRT-1231), and
   rerouting the neighbours of widened stubs made the router taper the
-  trunks again (285). The class stays open after these three attempts.
-- Sign-off's static drop (0.784% and 0.799%) rests on the IR solver's
-  network, whose cell terminals bridge the rails. In the current-density
-  network, where the rails carry that current, the drop is 1.19% on VDD
-  and 1.27% on VSS, also within 1.6%. The script prints it and does not
-  judge it.
+  trunks again. The class stays open after these three attempts
+  (`runs/r33.rst`).
+- Sign-off's static drop rests on the IR solver's network, whose cell
+  terminals bridge the rails. In the current-density network, where the
+  rails carry that current, the drop is 14.25 mV (1.19%) on VDD and 14.04 mV
+  (1.17%) on VSS, also within 1.6%. The script prints it
+  and does not judge it.
 - The current-density script splits each cell's current over its pin's
   nodes by position along the cell, and judges a pin finger at its whole
   cell's current. The split was not compared with a transistor-level
   extraction of any cell.
-- clk skew meets its limit by 7 ps (0.593 ns), against the aim of 0.5 ns.
 - The lock check reports N/A in a checkout that has no sibling folder
   with the locked limits.
-- Four mutants survive in r35 (29 of 30 and 17 of 20 caught). The
-  divider's count after a clear (15) is reloaded by every division start
-  before its quotient is used. A one-cycle soft-reset pulse (94) clears
-  every state in its first cycle, and the pulse length of 135 ns
-  (interface specification, section 5.2) can be seen only in CTRL.SRST,
-  which a read under section 4.1 samples after the pulse has ended. The
-  frame-boundary flag (96) is reloaded before it is first read after a
-  reset. The drain start (106) moves out_frame and STATUS.IDLE by four
-  cycles, a latency that sections 3.3, 6.1 and 6.2 leave free. These were
-  traced pin by pin, with and without the mutant, through the testbench
-  runs that reach them and through soft and chip resets at many cycles
-  around frame boundaries; no pin differed for 15, 94 and 96. Survivor
-  107 of r27 (the soft reset's clear of the frame's BLANK_DUMPS copy held
-  off) was classed equivalent by the mutants check on 907b5f9. After the
-  ALIGN mend the check set it aside on ca4e7e3 and reported it as a
-  survivor on 56a0044. The frame's BLANK_DUMPS copy is read only while a
-  run is active, and every run start loads it again, so no pin should
-  differ; this rests on reading the RTL, not on a pin-by-pin trace. The floor compare's bit 5 (25 in earlier draws) is equivalent, since a 16-bit x
-  is at most 63 exactly when bit 15 is set or bits 14 to 6 are clear.
-- The layout of the commits after release 1.1 is open. In r41, 726
-  endpoints were under the ECO's hold margin of 0.10 ns on extraction,
-  720 of them shadow registers behind the correlator's clock gates, and
-  the ECO's incremental global routing did not end around its 592 delay
-  cells (`runs/r41.rst`). With the global routes' hold gaps in the
-  global-routing stage, r43's ECO read +0.064 ns of hold and added no
-  delay cell (`runs/r43.rst`), and its sign-off failed on the items that
-  the scan pass of the ECO, the clock-copy stage and the crossing's tool
-  row address.
-- Tool item: on r43 the crossing check reads `rx_data[10]` as
-  asynchronous into its rx_clk capture register, while timing starts
-  both of its paths at rx_clk with the pin's input delays, as on the
-  other 23 pins. It is listed in `signoff/pending` with a reason that
-  starts with 'tool:', and `scripts/rx_capture_clock.tcl` (`make
-  rx-capture-clock`, with a case that must fail) stands in and holds
-  every path from the 24 pins into the capture registers to rx_clk.
-- Earlier runs: r40 (`runs/r40.rst`) did not finish detailed routing;
-  r36 to r39 (`runs/r36.rst` to `runs/r38.rst`) stopped
-  in or after global routing on the hold repair's legalization; r35
-  (`runs/r35.rst`) built release 1.1; r34 (`runs/r34.rst`) was the first
-  whole run of one commit from an empty build folder; r33 (`runs/r33.rst`) added the trunk widening and
-  traced the current-density figure; r28 to r31 (`runs/r28.rst`) closed setup, scan hold and
-  the electrical limits; r27 (`runs/r27.rst`) built release 1.0; r24
-  (`runs/r24.rst`) was the last whole sign-off with clean routing before
-  r27; r25 tried timing-driven placement
-  (`runs/r25.rst`); r26 (`runs/r26.rst`) and its trials
-  (`runs/r26_trials.rst`) led to r27's changes.
+- Survivors of the mutants check in r46: 15, 94, 96 and 106, with 107 classed equivalent. The divider's count
+  after a clear (15) is reloaded by every division start before its
+  quotient is used. A one-cycle soft-reset pulse (94) clears every state
+  in its first cycle, and the pulse length of 135 ns (interface
+  specification, section 5.2) can be seen only in CTRL.SRST, which a read
+  under section 4.1 samples after the pulse has ended. The frame-boundary
+  flag (96) is reloaded before it is first read after a reset. The drain
+  start (106) moves out_frame and STATUS.IDLE by four cycles, a latency
+  that sections 3.3, 6.1 and 6.2 leave free. These were traced pin by
+  pin through the testbench runs that reach them and through soft and
+  chip resets at many cycles around frame boundaries, and no pin differed
+  for 15, 94 and 96. The soft reset's clear of the frame's BLANK_DUMPS
+  copy (107) is read only while a run is active, and every run start
+  loads it again, so no pin should differ; this rests on reading the RTL,
+  not on a pin-by-pin trace.
+- Runs: r46 (`runs/r46.rst`) built release 1.2, and r45 (`runs/r45.rst`)
+  found the two faults that it mends. r41 to r44 led to the hold handling
+  of the global-routing and ECO stages, r36 to r40 stopped in or after
+  global routing, r35 (`runs/r35.rst`) built release 1.1, r34 was the
+  first whole run of one commit from an empty build folder, and r27
+  (`runs/r27.rst`) built release 1.0.
