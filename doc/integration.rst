@@ -119,23 +119,23 @@ gate-level simulation of the reference workload, four frames of the
 calibration sequence with all receivers active. The peak window is the
 3 us of that workload in which correlated noise is high, the solver runs
 and a drain of the accumulator is in progress. The results are
-given in the following table (run r35).
+given in the following table (run r46).
 
 ==================  ============  ============  ==========================
 Rail                Peak window   Workload      Current at the peak
                                   average
 ==================  ============  ============  ==========================
-VDD                 113.1 mW      106.2 mW      94.2 mA, 15.7 mA per pad
+VDD                 112.8 mW      106.3 mW      94.0 mA, 15.7 mA per pad
 IOVDD               4.2 mW        4.4 mW        1.3 mA
-Chip                117.3 mW      110.5 mW
+Chip                117.0 mW      110.7 mW
 ==================  ============  ============  ==========================
 
 The IOVDD figures are estimates. The pads' Liberty models hold the core
 side and the pad side of each pad together, so the whole pad power is
 counted on IOVDD, which overstates IOVDD and understates VDD by at most
 4.2 mW. The SRAM power (2.1 mW at the peak) also rests on the macros'
-abstract models. Leakage is 0.03 mW at the typical corner and 0.08 mW at
-the slow corner (1.08 V, 125 C). The clock trees take 48.8 mW of the
+abstract models. Leakage is 0.03 mW at the typical corner and 0.07 mW at
+the slow corner (1.08 V, 125 C). The clock trees take 49.0 mW of the
 peak.
 
 3.3 Static drop and current density
@@ -234,9 +234,11 @@ Ports                       Reference edge                Delay (min/max)   Mean
 ==========================  ============================  ================  =============================================
 
 Every budget of this table is met at the slow, typical and fast corners
-in run r24. The smallest setup margin at a port is 0.708 ns (``rx_data``
-at the slow corner) and the smallest hold margin 0.284 ns (``rx_data``
-at the slow corner).
+in run r46, on sign-off's parasitics (``reports/port_margins.rpt``). The
+smallest setup margin at a port is 0.576 ns (``rx_data[7]`` at the slow
+corner) and the smallest hold margin 0.256 ns
+(``spi_mosi`` at the fast corner). ``out_clk`` carries a clock and has no
+data path of its own.
 
 6.3 Receiver samples
 --------------------

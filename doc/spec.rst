@@ -756,7 +756,7 @@ writes these 12 points from the database into
 ``signoff/erlcorr.power.toml``.
 
 Sign-off's static analysis starts from the power of the workload's peak
-window at the typical corner (113.0 mW on the core rails), feeds each
+window at the typical corner (112.8 mW on the core rails), feeds each
 rail at its 6 pad points and judges the drop at 1.0 times that power
 against 1.6%, which is 2% at 1.25 times. The drop of run r46 is 9.4 mV
 (0.784%) on VDD and 9.1 mV (0.759%) on VSS.

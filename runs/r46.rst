@@ -137,3 +137,44 @@ Liberty, which sign-off reads. The clock-tree script fails on the 96
 narrow trunk segments outside the pins' cells, the listed miss (103 in
 r35). Every case that must fail did. The stand-in check of the rx_data
 crossing ran here for the last time, since c8aee2c withdraws it.
+
+4 Views
+-------
+
+``make views`` ran at c8aee2c on the final database, with ``-o`` on
+``final.odb`` and ``final.gds``, since ``constraints/func.sdc`` is an
+input of the stages from placement on and make would otherwise have
+rebuilt them. Its call of ``make current-density`` does not inherit
+``-o`` and began to rebuild the placement, so it was stopped, and the
+current-density report in the views is the one of ``make checks`` at
+ec07fb1 on the same database. Every other view was written at c8aee2c.
+
+The delivered slow SPEF is sign-off's own file: both have the sha256
+``5bbb7ce10fb3a343...``, and the net ``clk_in`` reads the same in both:
+
+.. code-block:: text
+
+   views/erlcorr_slow.spef:                         *C_UNIT 1.12 PF   *D_NET *35216 0.135222
+   signoff/erlcorr/parasitics/slow_1p08V_125C.spef: *C_UNIT 1.12 PF   *D_NET *35216 0.135222
+
+That is 0.151 pF at the slow corner, 0.135 pF at typical (``*C_UNIT 1
+PF``) and 0.119 pF at fast (``*C_UNIT 0.88 PF``), the scaling per corner
+that sign-off applies. Each Liberty model was written from its corner's
+SPEF in a session of its own.
+
+``reports/port_margins.rpt`` holds 38 ports at each corner. The smallest
+setup margin is 0.576 ns (``rx_data[7]``, slow) and the smallest hold
+margin 0.256 ns (``spi_mosi``, fast). ``out_clk`` has no data path.
+
+The power report reads 117.0 mW in the peak window at the typical
+corner (VDD 112.8 mW, 94.0 mA) and 110.7 mW over the workload, with the
+clock trees at 49.0 mW of the peak.
+
+5 Not run
+---------
+
+No whole run of ec07fb1 or c8aee2c from an empty build folder was made.
+``make checks`` was not repeated at c8aee2c. Of its scripts, the
+clock-tree script and the withdrawn rx_data stand-in read
+``constraints/func.sdc``. The clock-tree script reads the clocks' arrival
+at the registers, which the bound on data paths does not change.
