@@ -21,36 +21,38 @@ in `runs/`.
 ## Status
 
 Release 1.2 is commit c8aee2c, tagged `release-1.2`, and its layout is
-run r46 (`runs/r46.rst`). Sign-off ended `SIGNOFF PASS erlcorr: 29 passed; not applicable: lock, frozen, levels, faults, record`. The project's own
-scripts pass except two listed misses (`signoff/pending`): the
-clock-tree script reads 96 narrow trunk segments outside the pins'
+run r46 (`runs/r46.rst`). Sign-off ended `SIGNOFF PASS erlcorr: 29
+passed; not applicable: lock, frozen, levels, faults, record`. The
+project's own scripts pass except two listed misses (`signoff/pending`):
+the clock-tree script reads 96 narrow trunk segments outside the pins'
 cells, and the floorplan check reads supply straps on Metal4. The design
 is therefore not signed off. The release is handed over from this
 database with those misses listed, and the table below, the views and
 the picture are from r46.
 
-r46 did not start from an empty build folder. Its stage files up to
-the ECO database are r43's, whose stages up to the scan-hold stage have
-the sha256 of clean runs r37 and r41, and the later stages ran in r46
-with the flow of ec07fb1. Sign-off and the views then ran on that
-database at c8aee2c, whose one change to the flow's inputs is the bound
-from each of rx_data[7:0] to its own chain heads in
-`constraints/func.sdc`. It covers the same paths as the bound from every
-pin that ec07fb1 gives, since each head is driven from one pad. The
-project's checks (`make checks`) ran at ec07fb1. No whole run from an empty build
-folder has been made of either commit; one takes about seven hours.
+r46 did not start from an empty build folder. Its stage files up to the
+ECO database are r43's, whose stages up to the scan-hold stage have the
+sha256 of clean runs r37 and r41, and the later stages ran in r46 with
+the flow of ec07fb1. Sign-off and the views then ran on that database at
+c8aee2c, whose one change to the flow's inputs is the bound from each of
+rx_data[7:0] to its own chain heads in `constraints/func.sdc`. It covers
+the same paths as the bound from every pin that ec07fb1 gives, since
+each head is driven from one pad. The project's checks (`make checks`)
+ran at ec07fb1. No whole run from an empty build folder has been made of
+either commit; one takes about seven hours.
 
 Release 1.2 differs from release 1.1 (commit d42e431, run r35) in the
-following ways. The sequencer records `STATUS.ALIGN` over the whole frame
-(f968c99), since release 1.1 lets a frame read valid when `WALSH` is
-written inside it after a slip. Each corner's hand-off SPEF is
+following ways. The sequencer records `STATUS.ALIGN` over the whole
+frame (f968c99), since release 1.1 lets a frame read valid when `WALSH`
+is written inside it after a slip. Each corner's hand-off SPEF is
 sign-off's own, and each Liberty model is written from it. The rx_data
 crossing entry holds to func mode and the six clk scan input registers,
-and each of rx_data[7:0] is bounded to its own chain heads only. The clock-tree script reads the platform's Liberty,
-as sign-off does, and the floorplan check holds the supply layers. The
-flow's hold repair at global routing, its ECO and its clock-copy stage
-are new (design specification, section 10). Release 1.0 (commit
-fc2be62, run r27) ended `SIGNOFF FAIL`.
+and each of rx_data[7:0] is bounded to its own chain heads only. The
+clock-tree script reads the platform's Liberty, as sign-off does, and
+the floorplan check holds the supply layers. The flow's hold repair at
+global routing, its ECO and its clock-copy stage are new (design
+specification, section 10). Release 1.0 (commit fc2be62, run r27) ended
+`SIGNOFF FAIL`.
 
 RTL freeze is declared at commit c5cf299. Later RTL changes need a reason
 from a report, a review or a failing test. Four were made, and none
@@ -166,40 +168,40 @@ The misses, with their figures and causes, stand in `signoff/pending`:
   Metal5 stripes and left rows open. A grid without them has not been
   built. `scripts/check_floorplan.tcl` holds the supply to the listed
   layers.
-- The router narrows the trunk rule at every pin. In r46, 96
-  Metal2 stubs stay narrow outside the pins' cells after the final stage
-  has widened 304 others. The rest have a signal route on the next
-  track, a via pad of their own net beside them or a pad cell around
-  them. One access point per pin stopped the router (DRT-1231), and
-  rerouting the neighbours of widened stubs made the router taper the
-  trunks again. The class stays open after these three attempts
-  (`runs/r33.rst`).
+- The router narrows the trunk rule at every pin. In r46, 96 Metal2
+  stubs stay narrow outside the pins' cells after the final stage has
+  widened 304 others. The rest have a signal route on the next track, a
+  via pad of their own net beside them or a pad cell around them. One
+  access point per pin stopped the router (DRT-1231), and rerouting the
+  neighbours of widened stubs made the router taper the trunks again.
+  The class stays open after these three attempts (`runs/r33.rst`).
 - Sign-off's static drop rests on the IR solver's network, whose cell
   terminals bridge the rails. In the current-density network, where the
-  rails carry that current, the drop is 14.25 mV (1.19%) on VDD and 14.04 mV
-  (1.17%) on VSS, also within 1.6%. The script prints it
-  and does not judge it.
+  rails carry that current, the drop is 14.25 mV (1.19%) on VDD and
+  14.04 mV (1.17%) on VSS, also within 1.6%. The script prints it and
+  does not judge it.
 - The current-density script splits each cell's current over its pin's
   nodes by position along the cell, and judges a pin finger at its whole
   cell's current. The split was not compared with a transistor-level
   extraction of any cell.
 - The lock check reports N/A in a checkout that has no sibling folder
   with the locked limits.
-- Survivors of the mutants check in r46: 15, 94, 96 and 106, with 107 classed equivalent. The divider's count
-  after a clear (15) is reloaded by every division start before its
-  quotient is used. A one-cycle soft-reset pulse (94) clears every state
-  in its first cycle, and the pulse length of 135 ns (interface
-  specification, section 5.2) can be seen only in CTRL.SRST, which a read
-  under section 4.1 samples after the pulse has ended. The frame-boundary
-  flag (96) is reloaded before it is first read after a reset. The drain
-  start (106) moves out_frame and STATUS.IDLE by four cycles, a latency
-  that sections 3.3, 6.1 and 6.2 leave free. These were traced pin by
-  pin through the testbench runs that reach them and through soft and
-  chip resets at many cycles around frame boundaries, and no pin differed
-  for 15, 94 and 96. The soft reset's clear of the frame's BLANK_DUMPS
-  copy (107) is read only while a run is active, and every run start
-  loads it again, so no pin should differ; this rests on reading the RTL,
-  not on a pin-by-pin trace.
+- Survivors of the mutants check in r46: 15, 94, 96 and 106, with 107
+  classed equivalent. The divider's count after a clear (15) is reloaded
+  by every division start before its quotient is used. A one-cycle
+  soft-reset pulse (94) clears every state in its first cycle, and the
+  pulse length of 135 ns (interface specification, section 5.2) can be
+  seen only in CTRL.SRST, which a read under section 4.1 samples after
+  the pulse has ended. The frame-boundary flag (96) is reloaded before
+  it is first read after a reset. The drain start (106) moves out_frame
+  and STATUS.IDLE by four cycles, a latency that sections 3.3, 6.1 and
+  6.2 leave free. These were traced pin by pin through the testbench
+  runs that reach them and through soft and chip resets at many cycles
+  around frame boundaries, and no pin differed for 15, 94 and 96. The
+  soft reset's clear of the frame's BLANK_DUMPS copy (107) is read only
+  while a run is active, and every run start loads it again, so no pin
+  should differ; this rests on reading the RTL, not on a pin-by-pin
+  trace.
 - Runs: r46 (`runs/r46.rst`) built release 1.2, and r45 (`runs/r45.rst`)
   found the two faults that it mends. r41 to r44 led to the hold handling
   of the global-routing and ECO stages, r36 to r40 stopped in or after
