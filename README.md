@@ -105,7 +105,7 @@ figure names its run.
 | Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r46 |
 | Supply on Metal5 and both top metals only     | as required        | **Metal4 straps**: 143 shapes (33.2 mm) on VDD, 145 (33.6 mm) on VSS | scripts/check_floorplan.tcl, r46 |
 | Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r46    |
-| CI from a clean clone, empty HOME             | 180 min, aim 20    | {{CI}}                                  | .ci/run, {{CIC}}                 |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 21 min 16 s, 8 threads        | .ci/run, c8aee2c                 |
 
 ## Test command
 
