@@ -758,7 +758,7 @@ writes these 12 points from the database into
 Sign-off's static analysis starts from the power of the workload's peak
 window at the typical corner (112.8 mW on the core rails), feeds each
 rail at its 6 pad points and judges the drop at 1.0 times that power
-against 1.6%, which is 2% at 1.25 times. The drop of run r46 is 9.4 mV
+against 1.6%, which is 2% at 1.25 times. The drop of run r47 is 9.4 mV
 (0.784%) on VDD and 9.1 mV (0.759%) on VSS.
 
 The current density is judged on the IR solver's own network of each
@@ -782,7 +782,7 @@ finger is a dead end of its cell and carries at most the cell's own
 current, which is judged at the narrowest Metal1 shape of the pin. Other
 wires are judged resistor by resistor at the width of the shape that
 holds them, and vias by the current per cut of each via array. The worst
-of each kind in run r46 is given in the following table, as a ratio to
+of each kind in run r47 is given in the following table, as a ratio to
 the derated limit.
 
 ====  ============================================  ===========================================
@@ -881,10 +881,10 @@ setup in run r28.
 11 Results
 ==========
 
-The figures below come from run r46 (``runs/r46.rst``), the layout of
-release 1.2, signed off at c8aee2c. The main figures are given in the
-following table. Every miss is listed in ``signoff/pending`` and in the
-run record.
+The figures below come from run r47 (``runs/r47.rst``), the layout of
+release 1.3, built and signed off at 6ed50ef from an empty build folder.
+The main figures are given in the following table. Every miss is listed
+in ``signoff/pending`` and in the run record.
 
 =================================  ==========================================
 Figure                             Value
@@ -908,4 +908,4 @@ antenna                            0 nets over
 
 .. figure:: routed.png
 
-   Routed chip of run r46, without the top-metal straps.
+   Routed chip of run r47, without the top-metal straps.
