@@ -7,48 +7,51 @@ r47: release 1.3 from an empty build folder
 
 r47 is a clean clone of 6ed50ef with an empty build folder. It ran
 ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` from 13:21 to 18:18
-and then ``make views THREADS=14`` without ``-o`` (18:18 to 18:33). Nothing
-in the clone was changed between or during the two. The flow's inputs at
-6ed50ef are those of c8aee2c, at which release 1.2 was signed off, since
-the commits between them change documents and run records only.
+and then ``make views THREADS=14`` without ``-o`` from 18:18 to 18:33.
+Nothing in the clone was changed between or during the two. The flow's
+inputs at 6ed50ef are those of c8aee2c, at which release 1.2 was signed
+off, since the commits between them change documents and run records
+only.
 
 1 Stages
 --------
 
-Every stage file has the sha256 of the file of the same name in r46,
-whose stages came from three commits (``runs/r46.rst``). The stage files
-and the time at which r47 wrote them are given in the following table.
+Every stage file up to the final database, DEF and netlist has the
+sha256 of the file of the same name in r46, whose stages came from three
+commits (``runs/r46.rst``). The stage files and the time at which r47
+wrote them are given in the following table.
 
-=======================  =======  ==================  ===========
-File                     Written  sha256, first 16    Same as r46
-=======================  =======  ==================  ===========
-``1_synth.v``            13:24    7857babe269576d4    yes
-``2_floorplan.odb``      13:27    fb8145a9f55317c5    yes
-``3_scan.odb``           13:27    7378377a9b723f8b    yes
-``4_pdn.odb``            13:27    9972f53c533d7740    yes
-``5_1_place_global.odb`` 13:30    cdde4018f27ac9c3    yes
-``5_2_scan_stitch.odb``  13:30    716fe74dbf31e37e    yes
-``5_3_place_detail.odb`` 13:33    428bb58e86ae5e10    yes
-``6_repair.odb``         13:39    7b4046ddba4514b4    yes
-``7_1_cts.odb``          13:48    17ec504ee9fad59d    yes
-``7_2_scan_hold.odb``    13:49    4257a155abbddd73    yes
-``8_1_global_route.odb`` 13:59    8b27064e739442ce    yes
-``8_2_detail_route.odb`` 15:35    783e21b14293af58    yes
-``9_eco.odb``            16:15    0110a0f42394134a    yes
-``9_1_eco_scan.odb``     16:45    9363c3a49598ba04    yes
-``9_2_clock_fanout.odb`` 17:16    6913cde017079e2d    yes
-``9_3_trunk_width.odb``  17:17    b734ef55520e3fe5    yes
-``final.odb``            17:17    d6e9e55f0ffb8049    yes
-``final.def``            17:17    b05370fb1fccfa78    yes
-``final.v``              17:17    8bed2f28f6f9e723    yes
-``sealring.gds``         17:17    2fc409d6186d3170    time stamps
-``final.gds``            17:32    e251b4de625e88a2    time stamps
-=======================  =======  ==================  ===========
+==========================  =======  ==================  ===========
+File                        Written  sha256, first 16    Same as r46
+==========================  =======  ==================  ===========
+``1_synth.v``               13:24    7857babe269576d4    yes
+``2_floorplan.odb``         13:27    fb8145a9f55317c5    yes
+``3_scan.odb``              13:27    7378377a9b723f8b    yes
+``4_pdn.odb``               13:27    9972f53c533d7740    yes
+``5_1_place_global.odb``    13:30    cdde4018f27ac9c3    yes
+``5_2_scan_stitch.odb``     13:30    716fe74dbf31e37e    yes
+``5_3_place_detail.odb``    13:33    428bb58e86ae5e10    yes
+``6_repair.odb``            13:39    7b4046ddba4514b4    yes
+``7_1_cts.odb``             13:48    17ec504ee9fad59d    yes
+``7_2_scan_hold.odb``       13:49    4257a155abbddd73    yes
+``8_1_global_route.odb``    13:59    8b27064e739442ce    yes
+``8_2_detail_route.odb``    15:35    783e21b14293af58    yes
+``9_eco.odb``               16:15    0110a0f42394134a    yes
+``9_1_eco_scan.odb``        16:45    9363c3a49598ba04    yes
+``9_2_clock_fanout.odb``    17:16    6913cde017079e2d    yes
+``9_3_trunk_width.odb``     17:17    b734ef55520e3fe5    yes
+``final.odb``               17:17    d6e9e55f0ffb8049    yes
+``final.def``               17:17    b05370fb1fccfa78    yes
+``final.v``                 17:17    8bed2f28f6f9e723    yes
+``sealring.gds``            17:17    2fc409d6186d3170    time stamps
+``final.gds``               17:32    e251b4de625e88a2    time stamps
+==========================  =======  ==================  ===========
 
 The two GDS files differ from r46's only in the dates of their library
-and cell headers (3 records in the seal ring, 380 in the chip).
-KLayout's ``strmcmp`` finds no difference between r47's and r46's files
-of either. The full sha256 of r47's chip GDS is
+and cell headers (3 such records in the seal ring, 380 in the chip). A
+record-by-record comparison with those dates left out found no other
+difference, and KLayout's ``strmcmp`` finds none between r47's and
+r46's files of either. The full sha256 of r47's chip GDS is
 ``e251b4de625e88a2017246a0dab4a3758b3f1bce6b4d86096ca0001ffe379ce4``, and
 r46's is ``843f33b47fc3091ff73284dd8ee2a949c6bdafd2bb13e9addddeb0223ba964d7``.
 
@@ -56,8 +59,8 @@ Placement and every later stage read ``constraints/func.sdc``, whose
 bound from the scan inputs to the chain heads changed at c8aee2c from
 all 24 receiver pins to each of rx_data[7:0] alone. The stages came out
 the same because each head is driven from one pad, so the bound covers
-the same paths. r46's routed database comes from r43, whose detailed routing
-ran with 10 threads, and r47's ran with 14. The router gave the same
+the same paths. r46's routed database comes from r43, whose detailed
+routing ran with 10 threads, and r47's ran with 14. The router gave the same
 routes, with 42,382 violations after its first iteration in both and the
 same count after each of the other 23. It took 96 minutes against 136.
 
