@@ -277,8 +277,9 @@ signoff: $(STAGES)/final.odb $(STAGES)/final.gds power-sources
 FINAL_DB  := $(STAGES)/final.odb
 NETLIST   ?= $(STAGES)/final.v
 FULL_RUN  := $(SCRATCH)/erlcorr
-CHECKS    := check-final clock-tree current-density bonding-list power-sources scan-flush reset-x
-BAD_CHECKS := check-floorplan-bad clock-tree-bad clock-tree-narrow-bad current-density-cases bonding-list-bad scan-flush-bad reset-x-bad
+CHECKS    := check-final clock-tree current-density bonding-list power-sources scan-flush reset-x wide-space
+BAD_CHECKS := check-floorplan-bad clock-tree-bad clock-tree-narrow-bad current-density-cases bonding-list-bad scan-flush-bad reset-x-bad \
+              wide-space-bad
 
 .PHONY: checks $(CHECKS) $(BAD_CHECKS)
 
@@ -423,6 +424,24 @@ reset-x-bad: $(NETLIST)
 	  --work $(BUILD)/gatesim/reset_x_bad > $(REPORTS)/reset_x_bad.log 2>&1
 	tail -1 $(REPORTS)/reset_x_bad.log
 	grep -q '^FAIL reset X: ctl_noise_on unknown after reset' $(REPORTS)/reset_x_bad.log
+
+# TopMetal2 space beside lines wider than 5 um (TM2.bR). The kit's KLayout
+# deck runs this rule but misses two wide lines side by side, as in the
+# first miss of the case below.
+wide-space: $(STAGES)/final.gds
+	klayout -b -r scripts/wide_space.py -rd gds_file=$(STAGES)/final.gds -rd top=erlcorr
+
+# Must fail on the two narrow spaces beside wide lines, and on nothing else
+WIDE_CASE := $(REPORTS)/wide_space_lines
+
+wide-space-bad:
+	@mkdir -p $(REPORTS)
+	klayout -b -r tests/cases/wide_space_lines.py -rd out_file=$(WIDE_CASE).gds
+	! klayout -b -r scripts/wide_space.py -rd gds_file=$(WIDE_CASE).gds -rd top=erlcorr > $(WIDE_CASE).log 2>&1
+	grep '^TM2.bR' $(WIDE_CASE).log
+	grep -q '^TM2.bR at (50.00, 11.50): space 3.000 um beside a wide line over 100.00 um$$' $(WIDE_CASE).log
+	grep -q '^TM2.bR at (230.00, 11.50): space 3.000 um beside a wide line over 60.00 um$$' $(WIDE_CASE).log
+	tail -1 $(WIDE_CASE).log | grep -q '^FAIL wide_space: 2 spaces'
 
 # Synthesis to placement, early sign-off and the floorplan check. The
 # check runs on the legal placement, where the SRAM keep-outs hold.

@@ -28,9 +28,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
-# Ring on the top metals, fed by the 12 core supply pads
+# Ring on the top metals, fed by the 12 core supply pads. The TopMetal2
+# sides stand 5 um apart, the kit's space beside lines over 5 um wide
+# (TM2.bR), which its KLayout deck does not flag here.
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} \
-  -spacings {3.0 3.0} -core_offsets {6.0 6.0} -connect_to_pads
+  -spacings {3.0 5.0} -core_offsets {6.0 6.0} -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
