@@ -684,7 +684,8 @@ following table.
 ==============  =========  ===========  =========  =========================================
 Layer           Direction  Width        Pitch      Use
 ==============  =========  ===========  =========  =========================================
-TopMetal1/2     ring       10 um        3 um gap   core ring, 6 um from the core
+TopMetal1       ring       10 um        3 um gap   core ring, 6 um from the core
+TopMetal2       ring       10 um        5 um gap   core ring, 6 um from the core
 TopMetal2       H          7.0 um       75.6 um    straps
 TopMetal1       V          7.0 um       75.6 um    straps
 Metal5          H          1.6 um       75.6 um    stripes between rails, halved from below the array
@@ -694,6 +695,11 @@ Metal4          V          1.2 um       pair       0.5 um inside every row end, 
 Metal4          V          1.2 um       19 um      links above the bank block, per net
 Metal1          H          0.44 um      3.78 um    rails
 ==============  =========  ===========  =========  =========================================
+
+The two TopMetal2 sides of the ring stand 5 um apart, because the kit
+asks 5 um beside a line wider than 5 um over a run of more than 50 um
+(TM2.bR). The kit's KLayout deck misses two wide lines side by side, so
+``scripts/wide_space.py`` checks this rule on the final GDS.
 
 The SRAM pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` run upright on Metal4,
 ``VDD!`` below ``VDDARRAY!`` at the same x, so the 20 um Metal5 pitch

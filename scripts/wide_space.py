@@ -7,8 +7,8 @@ import sys
 import pya
 
 # Kit rule TM2.bR: 5.0 um beside a line wider than 5.0 um, where the
-# parallel run is more than 50.0 um
-TOPMETAL2   = (134, 0)
+# parallel run is more than 50.0 um. Fill counts as metal.
+TOPMETAL2   = [(134, 0), (134, 22)]
 WIDE        = 5.0
 MIN_SPACE   = 5.0
 MIN_RUN     = 50.0
@@ -21,7 +21,9 @@ if cell is None:
     print(f"FAIL wide_space: no cell {top} in {gds_file}")
     sys.exit(1)
 
-lines = pya.Region(cell.begin_shapes_rec(layout.layer(*TOPMETAL2)))
+lines = pya.Region()
+for number, datatype in TOPMETAL2:
+    lines += pya.Region(cell.begin_shapes_rec(layout.layer(number, datatype)))
 lines.merge()
 if lines.is_empty():
     print(f"FAIL wide_space: {top} has no TopMetal2")
