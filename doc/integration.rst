@@ -19,7 +19,7 @@ sync and noise controls of the receivers and is configured over SPI.
 The die is 2,510 x 2,510 um in IHP SG13G2 and carries 64 pads, 44 for
 signals and 20 for supplies, each with a 70 x 70 um bond pad. The core
 runs at 1.2 V and the pad ring at 3.3 V. The figures in this document
-come from run r47, the layout of release 1.3, unless another run is
+come from run r48, the layout of release 1.4, unless another run is
 named. The register map, the
 sample format and the output frame are given in the interface
 specification.
@@ -37,7 +37,7 @@ the south edge from east to west. The bond pads stand on a pitch of
 114 um, and the centre of site 0 lies 394 um from the corner at which its
 edge starts. Every bond-pad centre lies 105 um inside the die edge. With
 the origin at the south-west corner of the die, the centre of site s is
-placed as given in the following table (run r47).
+placed as given in the following table (run r48).
 
 ======  ====================  ====================
 Edge    x (um)                y (um)
@@ -119,7 +119,7 @@ gate-level simulation of the reference workload, four frames of the
 calibration sequence with all receivers active. The peak window is the
 3 us of that workload in which correlated noise is high, the solver runs
 and a drain of the accumulator is in progress. The results are
-given in the following table (run r47).
+given in the following table (run r48).
 
 ==================  ============  ============  ==========================
 Rail                Peak window   Workload      Current at the peak
@@ -142,9 +142,9 @@ peak.
 ------------------------------------
 
 The static drop at the peak window's power is 9.4 mV (0.784%) on VDD and
-9.1 mV (0.759%) on VSS in sign-off's analysis of run r47, fed at the six
+9.1 mV (0.758%) on VSS in sign-off's analysis of run r48, fed at the six
 pads of each rail. At 1.25 times that power every supply wire and via
-stays within 0.673 of 60% of the technology LEF's DC limit. The worst is
+stays within 0.674 of 60% of the technology LEF's DC limit. The worst is
 a Metal5 stripe of VDD beside the west pads, and the worst Metal1 rail
 reaches 0.408 on VDD. ``reports/current_density.rpt`` names the worst
 rail, wire, via and pin finger of each rail. In the network of that
@@ -157,7 +157,7 @@ report the rails carry the current under each cell, and its drop is
 No order between VDD and IOVDD has been verified. ``rst_n`` must be held
 low while the supplies ramp and until ``clk`` and ``rx_clk`` run, and then
 for the minimum length given below. A four-state simulation of the final
-netlist shows all 12 outputs known after the reset (run r47). The resets
+netlist shows all 12 outputs known after the reset (run r48). The resets
 and their timing at the pins are given in the following table.
 
 ====================  ==========  =========================================================
@@ -194,7 +194,7 @@ Pin           Direction  Frequency    Requirement
 ============  =========  ===========  ===========================================
 
 The delay from the ``clk`` pin to the registers is at most 3.060 ns at
-the slow corner (run r47). It is inside every output budget below, so a board
+the slow corner (run r48). It is inside every output budget below, so a board
 needs no clock alignment beyond these budgets.
 
 6 Port timing
@@ -234,7 +234,7 @@ Ports                       Reference edge                Delay (min/max)   Mean
 ==========================  ============================  ================  =============================================
 
 Every budget of this table is met at the slow, typical and fast corners
-in run r47, on sign-off's parasitics (``reports/port_margins.rpt``). The
+in run r48, on sign-off's parasitics (``reports/port_margins.rpt``). The
 smallest setup margin at a port is 0.576 ns (``rx_data[7]`` at the slow
 corner) and the smallest hold margin 0.256 ns
 (``spi_mosi`` at the fast corner). ``out_clk`` carries a clock and has no
@@ -287,7 +287,7 @@ status bit is set.
 directly, the scan chain ends replace the functional outputs and
 ``scan_en`` = 1 shifts the chains. Eight chains are stitched, six on
 ``clk``, one on ``rx_clk`` and one on ``spi_sclk``. The chains are given
-in the following table (run r47).
+in the following table (run r48).
 
 =====  ============  ===================  ============  ======
 Chain  Scan input    Scan output          Clock         Length
@@ -319,7 +319,7 @@ half a shift cycle after it changes: the six ``clk`` chains at
 ``u_scan_head_0`` to ``u_scan_head_5``, and the ``rx_clk`` and
 ``spi_sclk`` chains at their first capture registers, which already use
 the falling edge. A flush through all eight chains on the final netlist
-returned every bit (run r47).
+returned every bit (run r48).
 
 8 Hand-off views
 ================
@@ -353,7 +353,7 @@ View                               Content
 9 Known limitations
 ===================
 
-Release 1.3 (run r47) passes every check of the sign-off command
+Release 1.4 (run r48) passes every check of the sign-off command
 (``SIGNOFF PASS erlcorr: 29 passed; not applicable: lock, frozen, levels, faults, record``). It is not signed off as a
 whole, because the targets below are missed in the project's own checks
 of that run.
@@ -369,5 +369,7 @@ of that run.
 Release 1.1 (run r35) can mark a frame valid after a slip when
 ``WALSH`` is written inside the frame, and its SPEF and Liberty views
 come from one nominal extraction for every corner. Release 1.2 mends
-both (interface specification, section 6.2, and section 8 above), and
-release 1.3 has the same layout as release 1.2.
+both (interface specification, section 6.2, and section 8 above).
+Release 1.3 has the layout of release 1.2, and release 1.4 differs from
+it only in the core ring's TopMetal2 sides, which stand 5 um apart to
+meet the kit's rule TM2.bR.

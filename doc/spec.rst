@@ -764,8 +764,8 @@ writes these 12 points from the database into
 Sign-off's static analysis starts from the power of the workload's peak
 window at the typical corner (112.8 mW on the core rails), feeds each
 rail at its 6 pad points and judges the drop at 1.0 times that power
-against 1.6%, which is 2% at 1.25 times. The drop of run r47 is 9.4 mV
-(0.784%) on VDD and 9.1 mV (0.759%) on VSS.
+against 1.6%, which is 2% at 1.25 times. The drop of run r48 is 9.4 mV
+(0.784%) on VDD and 9.1 mV (0.758%) on VSS.
 
 The current density is judged on the IR solver's own network of each
 rail, which ``scripts/pg_network.tcl`` writes with ``write_pg_spice``
@@ -788,14 +788,14 @@ finger is a dead end of its cell and carries at most the cell's own
 current, which is judged at the narrowest Metal1 shape of the pin. Other
 wires are judged resistor by resistor at the width of the shape that
 holds them, and vias by the current per cut of each via array. The worst
-of each kind in run r47 is given in the following table, as a ratio to
+of each kind in run r48 is given in the following table, as a ratio to
 the derated limit.
 
 ====  ============================================  ===========================================
 Rail  Item                                          Worst, at 1.25 times the peak
 ====  ============================================  ===========================================
 VDD   Metal1 rail, 0.44 um                          0.408, 0.108 mA at (1677.8, 1455.3)
-VDD   other wire, Metal5 1.60 um                    0.673, 1.293 mA at (384.4, 965.0)
+VDD   other wire, Metal5 1.60 um                    0.674, 1.294 mA at (384.4, 965.0)
 VDD   via, Via4 of 6 cuts                           0.285, 0.069 mA per cut at (2115.1, 1947.8)
 VDD   pin finger, 0.26 um, ``clkbuf_1_1_2_clk_in``  0.657, 0.103 mA at (1424.3, 1146.0)
 VSS   Metal1 rail, 0.44 um                          0.391, 0.103 mA at (808.9, 1625.4)
@@ -887,8 +887,8 @@ setup in run r28.
 11 Results
 ==========
 
-The figures below come from run r47 (``runs/r47.rst``), the layout of
-release 1.3, built and signed off at 6ed50ef from an empty build folder.
+The figures below come from run r48 (``runs/r48.rst``), the layout of
+release 1.4, built and signed off at 563f31c from an empty build folder.
 The main figures are given in the following table. Every miss is listed
 in ``signoff/pending`` and in the run record.
 
@@ -904,9 +904,9 @@ hold, scan, fast corner            met, +0.054 ns
 slew, capacitance, fanout          met at every corner
 clk skew and insertion delay       0.556 ns and 3.060 ns
 narrow trunk stubs outside cells   96 (1,687 inside the pins' cells)
-static drop, VDD and VSS           0.784% and 0.759%
+static drop, VDD and VSS           0.784% and 0.758%
 current density, Metal1 rail       0.408 of 60% of the LEF limit
-current density, wire, via         0.673 and 0.285 of it
+current density, wire, via         0.674 and 0.285 of it
 current density, pin finger        0.657 of it
 DRC, LVS, routing opens            0, clean, 0
 antenna                            0 nets over
@@ -914,4 +914,4 @@ antenna                            0 nets over
 
 .. figure:: routed.png
 
-   Routed chip of run r47, without the top-metal straps.
+   Routed chip of run r48, without the top-metal straps.

@@ -47,3 +47,4 @@ r44,ed99a1d (from r43 ECO),clock-copy stage (stopped by the session end before s
 r45,5505c77 then b933b6a (from r44 scan pass),partial sign-off (first pass: 343 clock nets open and rx_data[7] into the spi_sclk chain head -0.219 ns; second pass with every trunk rerouted: routing and parasitics passed and the same setup miss),-0.226,-0.226,+0.052,0 (global routing),,
 r46,ec07fb1 (from r43 ECO); sign-off at c8aee2c,whole sign-off (SIGNOFF PASS at c8aee2c; at ec07fb1 SIGNOFF OPEN on the rx_data[10] crossing),+0.102,0,+0.054,0 (global routing),0,1180984
 r47,6ed50ef (empty build folder),whole sign-off and views (SIGNOFF PASS; stage files as in r46, the GDS apart from time stamps),+0.102,0,+0.054,0 (global routing),0,1180984
+r48,563f31c (empty build folder),whole sign-off and views (SIGNOFF PASS; TopMetal2 ring sides 5 um apart for TM2.bR; netlist as in r47),+0.102,0,+0.054,0 (global routing),0,1180984
