@@ -9,10 +9,12 @@ The TopMetal2 sides of the VDD and VSS core rings stood 3 um apart over
 1,755.68 um on the south and north edges. The kit asks 5 um beside a
 TopMetal2 line wider than 5 um where the parallel run is more than 50 um
 (TM2.bR), so the two 10 um sides broke it at (1254.96, 375.62) and
-(1254.96, 2134.30). Sign-off's DRC passed them. The kit's KLayout deck
-runs TM2.bR, but on a generated case of two 10 um lines 3 um apart over
-100 um it reports nothing, while it does flag a 7 um line beside a 3 um
-line. It therefore misses two wide lines side by side.
+(1254.96, 2134.30). Sign-off's DRC passed them. Its log shows the
+kit's KLayout deck with ``RECOMMENDED enabled: true`` and ``Executing
+rule TM2.bR``. Run alone on a generated case of two 10 um lines 3 um
+apart over 100 um, the deck's TopMetal2 table reports nothing, while it
+does flag a 7 um line beside a 3 um line. It therefore misses two wide
+lines side by side.
 
 The fix gives ``add_pdn_ring`` a spacing of 5 um on TopMetal2 and keeps
 3 um on TopMetal1. The new check ``scripts/wide_space.py`` (``make
@@ -26,7 +28,8 @@ and ``make wide-space-bad`` must see it fail on exactly the two misses of
 
 The power-grid database was built with both spacings from the same
 ``3_scan.odb``, and each was streamed with ``flow/finish_gds.py``. The
-check read them as follows:
+one with the 3 um gap has the sha256 of r47's ``4_pdn.odb``. The check
+read them as follows:
 
 .. code-block:: text
 
