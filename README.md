@@ -117,7 +117,7 @@ figure names its run.
 | Pad sides and order, floorplan and scan       | as specified       | passed                                  | scripts/check_floorplan.tcl, r48 |
 | Supply on Metal5 and both top metals only     | as required        | **Metal4 straps**: 143 shapes (33.2 mm) on VDD, 145 (33.6 mm) on VSS | scripts/check_floorplan.tcl, r48 |
 | Bonding list against the pad table            | 64 pads            | 64, as specified                        | scripts/bonding_list.tcl, r48    |
-| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 23 min 55 s, 8 threads        | .ci/run, 4dcfc4b                 |
+| CI from a clean clone, empty HOME             | 180 min, aim 20    | passed in 13 min 9 s, 8 threads         | .ci/run, 563f31c                 |
 
 ## Test command
 
