@@ -27,14 +27,14 @@ clean clone of that commit with an empty build folder. Sign-off ended
 faults, record`. The project's own checks ran in the same `make signoff`
 and pass except two listed misses (`signoff/pending`): the clock-tree
 script reads 96 narrow trunk segments outside the pins' cells, and the
-floorplan check reads supply straps on Metal4. The current-density
-script could not run there for want of SciPy on the machine. Once SciPy
-was installed it passed in the `make views` that followed and in a
-second `make -k checks` on the same database, which gave the same
-verdicts for every other check. The design
-is therefore not signed off. The release is handed over from this
-database with those misses listed, and the table below, the views and
-the picture are from r48.
+floorplan check reads supply straps on Metal4. The design is therefore
+not signed off. The current-density script could not run in that
+`make signoff` for want of SciPy on the machine. Once SciPy was
+installed it passed in the `make views` that followed and in a second
+`make -k checks` on the same database, which gave the same verdicts for
+every other check. The release is handed over from this database with
+those misses listed, and the table below, the views and the picture are
+from r48.
 
 Release 1.4 differs from release 1.3 (commit 6ed50ef, run r47) in the
 core ring, whose two TopMetal2 sides stand 5 um apart to meet the kit's
